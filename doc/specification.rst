@@ -1,0 +1,256 @@
+Ledger-MLPB specification
+=========================
+
+Ledger-MLPB computes the input gradient of a gated MLP for one block of 16 tokens. For each hidden feature j it reduces the output gradient dy against the down weights to dh, recomputes the SiLU derivative from the saved pre-activations g and u, and adds the gate and up terms dg·Wg and du·Wu to every FP32 partial input gradient dx, which lives in the neighboring scratchpad slice. The block is one flat level, ``ledger_mlpb``, on ASAP7 at 1.0 GHz. The die carries 128 of these units, and each owns its 16-token block end to end, so every input-gradient element keeps one ordered sum.
+
+The ports, registers and protocols are given in the interface document. This document gives the computation, the schedule, the memories, the clocks and resets, and the physical plan.
+
+Computation
+-----------
+
+W is the model width, a multiple of 8 from 64 to 16384, and F is the job's number of hidden features, from 1 to 65535. LANES (L) is a parameter of the RTL from 3 to 6. A pass covers L hidden features, one per lane, for all 16 tokens. Lane l owns feature j = L·p + l in pass p, so the passes run through the hidden dimension in ascending order and each partial receives its terms in ascending order of j. When F is not a multiple of L, the last pass holds Lp = F - L(P-1) features, and the terms of its absent features are skipped. A skipped term leaves the sum's bits unchanged, which adding a zero would not always do.
+
+Lane l takes input column i = L·q + l of column group q, and there are G = ceil(W/L) groups. When W is not a multiple of L, the last group has absent lanes, whose results are ignored and written as zero.
+
+A pass has three steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Step
+     - Work
+     - Cycles
+   * - Down reduction
+     - dh[t][j] = sum over o of dy[t][o]·Wd[j][o], o ascending, two products per lane per cycle
+     - 8W
+   * - Derivative
+     - dg and du for the pass's 16·L elements, one element per cycle
+     - about 16L + 30, hidden
+   * - Column sweep
+     - dx[t][i] += dg[t][j]·Wg[i][j], then += du[t][j]·Wu[i][j], for each j of the pass ascending
+     - 16·L·G
+
+In the down reduction, cycle c serves token t = c mod 16 and pair k = c div 16. Every lane receives dy[t][2k] and dy[t][2k+1] and multiplies them with its own two down weights. Its two chained FP32 adders add the products to accumulator entry t, first the product of 2k, then that of 2k+1. The entry is revisited exactly 16 cycles later. After the last pair each entry is rounded to BF16 and written to the gradient buffer.
+
+In the column sweep, cycle c within a group serves token t = c mod 16 and the pass's feature index c div 16. Every lane receives dg[t][j] and du[t][j] and multiplies them with its own gate and up weights, which stay constant for 16 cycles. Accumulator entry t holds dx[t][i]. Its start value comes from the partial-sum read port, it gains two terms at each of the pass's Fp visits, and it is written back after the last.
+
+Sums
+~~~~
+
+Every sum is a chain of FP32 additions in a fixed order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Sum
+     - Start value
+     - Terms, in order
+   * - dh[t][j]
+     - -0
+     - dy[t][o]·Wd[j][o] for o = 0 to W-1
+   * - dx[t][i], pass p
+     - the partial read from the scratchpad
+     - dg[t][j]·Wg[i][j], then du[t][j]·Wu[i][j], for each feature j of pass p ascending
+
+The start value -0 makes the first addition return its term exactly, whatever its sign. dh is rounded to BF16 once its last term has been added. The partial of pass p is written back in FP32 and read again as the start value of pass p+1. The last pass writes dx rounded to BF16.
+
+Numeric contract
+~~~~~~~~~~~~~~~~
+
+The reference documents fix this contract for the forward pass (the MLP subgraph report, sections "Drei Projektionen mit einem gemeinsamen Zahlenvertrag" and "Funktion prüfen, bevor Datenwege bewertet werden"), and Ledger-MLPB carries it backward. BF16 has 1 sign, 8 exponent and 7 fraction bits, and FP32 has 1, 8 and 23. The canonical quiet NaN is 0x7FC00000 in FP32 and 0x7FC0 in BF16.
+
+Every operation reads its operands and forms its result by these rules.
+
+1. An operand whose exponent field is zero is read as a zero of the same sign (subnormals flush).
+2. If any operand is a NaN, or the operation is 0·inf, inf·0 or inf + (-inf), the result is the canonical NaN.
+3. Otherwise infinities follow IEEE 754: a product with an infinite operand is an infinity with the exclusive-or of the signs, and a sum with one infinite operand, or two of the same sign, is that infinity.
+4. Otherwise the exact result is rounded to the result's precision (24 significant bits for FP32, 8 for BF16) with round to nearest, ties to even, and an unbounded exponent.
+5. A rounded result of magnitude 2^128 or more becomes an infinity of its sign. A rounded result that is not zero and has a magnitude below 2^-126 becomes a zero of its sign. The test is made after rounding, so an exact product just below 2^-126 that rounds to 2^-126 is kept.
+6. An exact sum of zero is +0, except that (-0) + (-0) is -0. An exact product of zero has the exclusive-or of the signs.
+
+The operations are:
+
+- the product of two BF16 values as FP32, which is exact wherever it is in range, so rule 4 never rounds it;
+- the sum of two FP32 values as FP32;
+- the conversion of an FP32 value to BF16 (rule 4 with 8 bits, rule 2 for a NaN);
+- the product of two BF16 values rounded to BF16, and the sum of two BF16 values rounded to BF16, in the derivative unit.
+
+For example, the BF16 product of 1.4140625·2^-63 (0x2035) and 1.4140625·2^-64 (0x1FB5) is 1.99957·2^-127 exactly, which rounds to 2^-126 (0x0080) and is kept. The FP32 sum of 2^24, 1 and -2^24 in that order is 0, while the order 2^24, -2^24, 1 gives 1.
+
+Derivative unit
+~~~~~~~~~~~~~~~
+
+For each element (t, j) of a pass the derivative unit computes nine BF16 steps, each rounded to BF16 by the contract above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Step
+     - Value
+     - Note
+   * - s
+     - T[index(g)]
+     - Sigmoid from the 512-entry table
+   * - silu
+     - g·s
+     -
+   * - du
+     - dh·silu
+     - Result
+   * - a
+     - 1 - s
+     - BF16 sum of 1.0 and -s
+   * - b
+     - g·a
+     -
+   * - c
+     - 1 + b
+     -
+   * - d
+     - s·c
+     -
+   * - e
+     - dh·u
+     -
+   * - dg
+     - e·d
+     - Result
+
+The table index of g is index(g) = 256·sign(g) + min(255, floor(|g|·32)), where sign(g) is g's sign bit, |g| of a zero or subnormal is 0, and an infinity or NaN gives 255. Entry n of the table is at word n div 2 of the sigmoid table, in bits 15:0 for even n and 31:16 for odd n. The table's contents are data that software loads over the register ring, and a table value is read as a BF16 operand by the rules above. The testbench loads entry 256·s + k with the BF16 value of sigmoid((-1)^s·(k + 0.5)/32), rounded to nearest even.
+
+Schedule
+--------
+
+The lanes run down(0), down(1), sweep(0), down(2), sweep(1) and so on, and end with sweep(P-2) and sweep(P-1). The derivative of pass p runs during down(p+1), so a sweep never waits for it. The derivative of the last pass runs during sweep(P-2), at a lower priority than that sweep's reads of the gradient buffer. With a single pass the derivative has nothing to hide behind, and that one bubble is accepted.
+
+A pass takes 24W cycles plus the phase changes at L = 4, so the workload (8 passes at W = 256) is expected to take close to 24 cycles per pass per unit of W, against the specification's goal of at most 25.0. The workload run of the testbench prints ``FIGURE cycles_per_width N``, the cycles from the first operand accepted to the last result word presented, divided by the passes and by W.
+
+The lanes need these operand rates at L = 4: one dy word every four cycles during a down reduction, one down-weight word every 16 cycles, one gate/up word every 16 cycles during a sweep, and 16 pre-activation words a pass. The partial-sum ports carry 16·B reads and 16·B writes per column group of 16·L cycles.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+Each lane's accumulator bank holds 16 entries of 32 bits, shared by both steps. The entries are addressed registers with one clock gate each, not a shift register, so only the entry being written is clocked. An entry's read, both rounded additions and the write-back must complete within the 16-cycle revisit interval, at any pipelining. Each entry takes exactly one write per visit. At a sum's first visit the first adder takes the start value (-0, or the head of the partial-sum prefetch FIFO) through a multiplexer in place of the entry, and at its last visit the second adder's result goes to BF16 rounding (down reduction) or to the write FIFO (sweep) in place of the entry. A stall freezes the whole lane loop at once, so the revisit interval is kept.
+
+Memories
+--------
+
+Every macro sits behind a wrapper, and its read data is registered beside it. Each operand stream enters through its own four-word staging FIFO, which drains into its buffer in cycles in which no read needs the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 40 13 13
+
+   * - Instance
+     - Macro
+     - Contents
+     - Written by
+     - Read by
+   * - Down-weight buffer, banks 0 and 1
+     - fakeram_256x128
+     - Down-weight words (stream 1) in arrival order, one 512-word ring buffer whose halves alternate between the banks
+     - Operand port
+     - Lanes
+   * - Gate/up buffer, banks 0 and 1
+     - fakeram_256x128
+     - Gate/up words (stream 2), organized as the down-weight buffer
+     - Operand port
+     - Lanes
+   * - Pre-activation buffer
+     - fakeram_256x64
+     - Pre-activation words (stream 3), each split into a g word and a u word, 32·B words a pass, so 8 passes deep at L up to 4 and 4 at L = 5 or 6
+     - Operand port
+     - Derivative unit
+   * - Gradient buffer
+     - fakeram7_128x64
+     - dh words (16·B), and dg/du words in two regions of 8L words, so one pass is swept while the next is derived
+     - Lanes, derivative unit
+     - Derivative unit, lanes
+   * - Sigmoid table
+     - fakeram7_256x32
+     - 512 BF16 sigmoid values, two a word
+     - Register ring
+     - Derivative unit
+
+The SRAM views are typical-only fakeram models (218 ps clock to output, 50 ps setup and hold), so every timing and power figure that rests on them is an estimate. The kit ships no simulation model for fakeram7_128x64, and its fakeram_256x128 model ORs writes, so the project has its own behavioural model of each of the four macro types.
+
+At L = 5 or 6 the down-weight, gate/up, partial-sum and pre-activation formats take two words a step (lanes 4 and 5 in the second), and the gradient buffer then holds 32 dh words and two regions of 48 dg/du words, 128 in all.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Clock
+     - Period
+     - Registers
+   * - clk
+     - 1.0 ns in func, 10 ns in shift
+     - Everything but the ring node
+   * - ring_clk
+     - 10 ns in both modes
+     - The ring node and its registers
+
+The core clock is an eighth of the 8.0 Gb/s HBM pin rate and is shared with the scratchpad. The two clocks are asynchronous. Ring-to-core traffic (a table write or START) and core-to-ring status use four-phase request and acknowledge handshakes through two-stage synchronizers, and the data is held stable until acknowledged. Each domain receives the other's synchronized in-reset flag, abandons an open handshake when it rises, and starts its next handshake with request and acknowledge low.
+
+rst_n resets the core domain and ring_rst_n the ring domain. Each is asynchronous at the pin, must stay low for at least 40 ns with both clocks running, and passes a two-stage synchronizer in its own domain. The ASAP7 scan flip-flops have no asynchronous reset, so registers reset synchronously and the synchronized reset is ORed into every clock-gate enable. What each reset alone does is given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Case values
+     - Use
+   * - func
+     - scan_en = 0, scan_mode = 0
+     - Normal operation
+   * - shift
+     - scan_en = 1, scan_mode = 1
+     - Scan shift, both clocks at 100 MHz, every port with a 4 ns budget
+
+Full scan has 16 chains, each inside one clock domain: 15 on clk and one on ring_clk. Flip-flops are swapped to scan flip-flops after synthesis and stitched after global placement. Clock gates take scan_en on their test enable, and scan_mode bypasses the reset synchronizers.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All targets are met at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Interface
+     - Edge
+     - Budget in func
+     - Left inside the block
+   * - Operand port
+     - North
+     - 450 ps in and out
+     - 1000 - 450 - 30 = 520 ps
+   * - Partial-sum ports
+     - South
+     - 650 ps in and out
+     - 1000 - 650 - 30 = 320 ps
+   * - Register ring
+     - East
+     - 4 ns in and out
+     - 10 ns period
+   * - Scan
+     - West
+     - 4 ns in shift
+     - 10 ns period
+
+The partial-sum ports leave 320 ps inside the block, so each of their signals goes straight to or from a flip-flop at the pin, and the ready latency of two cycles keeps every ready input from steering a register in its arrival cycle. Port drivers are BUFx4_ASAP7_75t_L and loads are 5 fF.
+
+Power
+-----
+
+Clock gating has two levels. A unit-level gate stops each lane, the derivative unit, each port group and each FIFO when idle. Register-group gates inside stop each accumulator entry, pipeline stage and operand register except in the cycle that loads it. Every enable is a register output computed one cycle ahead and copied per lane, so gating does not load the broadcast paths. Operand isolation holds the multiplier operand registers while a lane waits, holds the dy bus during the sweep and the dg/du bus during the down reduction, and gates the idle branch of any shared bus.
+
+Standard-cell power is measured on the final netlist at the typical corner from three testbench runs. Full load is the workload at full operand rate. Half load delivers every stream at half the rate the unit needs. Idle has clocks running, resets released and no valid operand or ring traffic. Idle must be at most 15% and half load at most 60% of full load. SLVT cells are at most 28% of all cells, and LVT is free. For static IR drop, each 256x128 macro counts 3 mW and each other macro 1.5 mW at full rate, and the drop is at most 2% per rail.
