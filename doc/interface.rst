@@ -226,7 +226,7 @@ The register ring carries 64-bit packets from node to node, one per ring cycle, 
      - data
      - Write data, or the read data in the packet that a read returns.
 
-Each packet for this node leaves it with seen set. A read is always accepted and leaves with its data field replaced. A write to a ring-side register is always accepted. A write that must cross to the core (a sigmoid-table word or CONTROL) is accepted only when no earlier crossing is still open and the core is out of reset. Otherwise it is refused and has no effect. A crossing takes at most eight ring cycles once the core is out of reset, so a master that spaces its core writes by eight ring cycles sees none refused while the core runs normally.
+Each packet for this node leaves it with seen set. A read is always accepted and leaves with its data field replaced. A write to a ring-side register is always accepted. A write that must cross to the core (a sigmoid-table word or CONTROL) is accepted only when no earlier crossing is still open and the core is out of reset. Otherwise it is refused and has no effect. A crossing takes at most eight ring cycles once the core is out of reset, except that a TABLE write waits while the derivative unit reads the table. A master that spaces its core writes by eight ring cycles therefore sees none refused while the core runs and no pass reads the table. A CONTROL write with bit 0 clear crosses like START and does nothing.
 
 While the ring domain is in reset the node forwards nothing: ``ring_out_valid`` is low and arriving packets are lost.
 
@@ -311,7 +311,7 @@ Unused bits read as zero and writes to them are ignored. A read or write of an a
      - JOBS_DONE
      - Number of jobs completed since the core reset, modulo 256.
 
-Bits 0, 3, 4 and 15:8 are published by the core to the ring side whenever they change, through a handshake. A read returns the last value published, so it may lag the core by up to twelve ring cycles, and after a ring reset it reads as zero until the core publishes again, within twelve ring cycles.
+Bits 0, 3, 4 and 15:8 are published by the core to the ring side whenever they change, through a handshake. A read returns the last value published, so it may lag the core by up to twelve ring cycles. After a ring reset they read as zero until the core publishes again, within twelve ring cycles, and while CORE_IN_RESET is set they read as zero.
 
 Jobs
 ~~~~
