@@ -28,7 +28,7 @@ module ledger_deriv
   logic [DERIV_LATENCY:1] stage_enable;
   logic [DERIV_LATENCY:1] stage_clk;
 
-  logic [7:0]          magnitude_index;
+  logic [8:0]          index;
   logic [15:0]         sigmoid;
   logic [15:0]         e_product;
   logic [15:0]         silu_product;
@@ -134,16 +134,10 @@ module ledger_deriv
     );
   end
 
-  // table index of g, an infinity or NaN reads as the largest magnitude
-  always_comb begin
-    if (in_g[14:7] >= 8'd130) begin
-      magnitude_index = 8'd255;
-    end else if (in_g[14:7] < 8'd122) begin
-      magnitude_index = 8'd0;
-    end else begin
-      magnitude_index = {1'b1, in_g[6:0]} >> (8'd129 - in_g[14:7]);
-    end
-  end
+  ledger_sigmoid_index u_index (
+    .g(in_g),
+    .index(index)
+  );
 
   // stage 1: table read issued from registers
   always_ff @(posedge stage_clk[1]) begin
@@ -151,8 +145,8 @@ module ledger_deriv
     g_1 <= in_g;
     u_1 <= in_u;
     dh_1 <= in_dh;
-    table_addr <= {in_g[15], magnitude_index[7:1]};
-    odd_1 <= magnitude_index[0];
+    table_addr <= index[8:1];
+    odd_1 <= index[0];
   end
 
   assign table_read = valid[1];

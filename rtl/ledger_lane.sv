@@ -280,7 +280,8 @@ module ledger_lane (
     assign entry_value[t] = value;
   end
 
-  // revisit check: a visit that reads entry t must find the write of the previous visit to t done
+  // revisit check: an entry is read two advancing cycles after the issue and written eleven after it, so visits to
+  // one entry must be at least ten advancing cycles apart, and the 16-cycle schedule keeps six in hand
   logic [15:0] write_pending;
 
   always_ff @(posedge clk) begin
