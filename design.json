@@ -31,6 +31,7 @@
     "rtl/ledger_ring.sv",
     "rtl/ledger_ring_core.sv",
     "rtl/ledger_sequencer.sv",
+    "rtl/ledger_sigmoid_index.sv",
     "rtl/ledger_sram_gradient.sv",
     "rtl/ledger_sram_preact.sv",
     "rtl/ledger_sram_table.sv",

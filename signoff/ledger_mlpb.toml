@@ -35,3 +35,9 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# the four-state reset check catches a control register without reset
+[[fault]]
+patch = "tests/faults/xcheck_link_up_reset.patch"
+command = "scripts/xcheck_reset.sh"
+says = "XCHECK FAIL"

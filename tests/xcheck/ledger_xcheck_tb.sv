@@ -75,12 +75,14 @@ module ledger_xcheck_tb;
     if ($isunknown(control) || $isunknown(ring_out_valid)) begin
       failures++;
       if (failures <= 10)
-        $display("XCHECK unknown control output %s at %0t ns: op_credit=%b op_link_up=%b psr_req_valid=%b psr_rsp_ready=%b psw_valid=%b ring_out_valid=%b",
+        $display("XCHECK unknown control output %s at %t: op_credit=%b op_link_up=%b psr_req_valid=%b psr_rsp_ready=%b psw_valid=%b ring_out_valid=%b",
                  when, $time, op_credit, op_link_up, psr_req_valid, psr_rsp_ready, psw_valid, ring_out_valid);
     end
   endtask
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
+
     // in reset: the core has seen 50 edges and the ring five
     #50;
     repeat (50) begin
