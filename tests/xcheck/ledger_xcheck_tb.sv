@@ -72,7 +72,7 @@ module ledger_xcheck_tb;
     logic [7:0] control;
     control = {op_credit, op_link_up, psr_req_valid, psr_rsp_ready, psw_valid};
     checks++;
-    if ($isunknown(control) || $isunknown(ring_out_valid)) begin
+    if ((^{control, ring_out_valid}) === 1'bx) begin
       failures++;
       if (failures <= 10)
         $display("XCHECK unknown control output %s at %t: op_credit=%b op_link_up=%b psr_req_valid=%b psr_rsp_ready=%b psw_valid=%b ring_out_valid=%b",
