@@ -106,7 +106,8 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/ledger_mlpb_func.sdc",
+      "constraints/ledger_mlpb_shift.sdc"
     ]
   },
   "goal": {

@@ -121,14 +121,62 @@ For each element (t, j) of a pass the derivative unit computes nine BF16 steps, 
 
 The table index of g is index(g) = 256·sign(g) + min(255, floor(|g|·32)), where sign(g) is g's sign bit, |g| of a zero or subnormal is 0, and an infinity or NaN gives 255. Entry n of the table is at word n div 2 of the sigmoid table, in bits 15:0 for even n and 31:16 for odd n. The table's contents are data that software loads over the register ring, and a table value is read as a BF16 operand by the rules above. The testbench loads entry 256·s + k with the BF16 value of sigmoid((-1)^s·(k + 0.5)/32), rounded to nearest even.
 
+Units
+-----
+
+LANES was set after the first full synthesis to the value whose cell count comes nearest the planned 48,000 cells: 68,749 cells at L = 4 and 59,359 at L = 3, so L = 3. The table gives the cells of each unit at L = 3 from the synthesis report of the flow (runs/synthesis.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Unit
+     - Function
+     - Plan
+     - Measured
+   * - Lane (x3)
+     - Two BF16 multipliers, two chained FP32 adders, 16 x 32-bit accumulator bank, weight registers
+     - 6,500 each
+     - 7,131 to 7,227 each
+   * - Derivative unit
+     - Nine rounded BF16 steps, one element per cycle, sigmoid table reads
+     - 4,500
+     - 6,816
+   * - Operand ingress
+     - Pin registers, staging FIFOs and credit counters of four streams
+     - 4,500
+     - 7,854
+   * - Partial-sum ports
+     - Pin registers, 16-word prefetch FIFO, 8-word write FIFO, start-value feed, result packing
+     - 3,000
+     - 13,878
+   * - Sequencer
+     - Pass, phase, token, pair and group counters, broadcast registers, weight distribution, job control
+     - 2,500
+     - 3,366
+   * - Buffer control
+     - Macro wrappers, weight and pre-activation buffers, gradient-buffer port, dh staging, derivative feeder, table port
+     - 3,000
+     - 6,206
+   * - Ring node
+     - Packet forwarding, registers, both crossings
+     - 2,500
+     - 1,588
+   * - Total
+     - 13,240 flip-flops, 186 clock gates
+     - 48,000
+     - 59,359
+
+The partial-sum ports and the operand ingress are larger than planned because their FIFOs are built of flip-flops, 128 bits a word. Their depths follow from the port protocols: four words per stream cover the credit loop, and 16 prefetched words let a column group start while the scratchpad's response latency is up to about 30 cycles.
+
 Schedule
 --------
 
 The lanes run down(0), down(1), sweep(0), down(2), sweep(1) and so on, and end with sweep(P-2) and sweep(P-1). The derivative of pass p runs during down(p+1), so a sweep never waits for it. The derivative of the last pass runs during sweep(P-2), at a lower priority than that sweep's reads of the gradient buffer. With a single pass the derivative has nothing to hide behind, and that one bubble is accepted.
 
-A pass takes 24W cycles plus the phase changes at L = 4, so the workload (8 passes at W = 256) is expected to take close to 24 cycles per pass per unit of W, against the specification's goal of at most 25.0. The workload run of the testbench prints ``FIGURE cycles_per_width N``, the cycles from the first operand accepted to the last result word presented, divided by the passes and by W.
+A pass takes 8W + 16·L·G cycles plus the phase changes, which at L = 3 and W = 256 is 24.1W, so the workload (8 passes at W = 256) is expected to take close to 24 cycles per pass per unit of W, against the specification's goal of at most 25.0. The workload run of the testbench prints ``FIGURE cycles_per_width N``, the cycles from the first operand accepted to the last result word presented, divided by the passes and by W.
 
-The lanes need these operand rates at L = 4: one dy word every four cycles during a down reduction, one down-weight word every 16 cycles, one gate/up word every 16 cycles during a sweep, and 16 pre-activation words a pass. The partial-sum ports carry 16·B reads and 16·B writes per column group of 16·L cycles.
+The lanes need these operand rates at L up to 4: one dy word every four cycles during a down reduction, one down-weight word every 16 cycles, one gate/up word every 16 cycles during a sweep, and 16 pre-activation words a pass. The partial-sum ports carry 16·B reads and 16·B writes per column group of 16·L cycles.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
