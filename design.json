@@ -106,8 +106,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ledger_mlpb_func.sdc",
-      "constraints/ledger_mlpb_shift.sdc"
+      "constraints/ledger_mlpb_func.sdc"
     ]
   },
   "goal": {
