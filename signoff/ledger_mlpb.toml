@@ -2,9 +2,13 @@ include = "signoff/ledger_mlpb.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database signed off; an earlier stage can be judged with -D stage=4_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -41,3 +45,44 @@ workload = "test=workload"
 patch = "tests/faults/xcheck_link_up_reset.patch"
 command = "scripts/xcheck_reset.sh"
 says = "XCHECK FAIL"
+
+# at three lanes the fourth 32-bit slot of a partial-sum word is padding
+[[allow]]
+what = "unread_input"
+names = ["psr_rsp_data[96]", "psr_rsp_data[97]", "psr_rsp_data[98]", "psr_rsp_data[99]", "psr_rsp_data[100]", "psr_rsp_data[101]", "psr_rsp_data[102]", "psr_rsp_data[103]", "psr_rsp_data[104]", "psr_rsp_data[105]", "psr_rsp_data[106]", "psr_rsp_data[107]", "psr_rsp_data[108]", "psr_rsp_data[109]", "psr_rsp_data[110]", "psr_rsp_data[111]", "psr_rsp_data[112]", "psr_rsp_data[113]", "psr_rsp_data[114]", "psr_rsp_data[115]", "psr_rsp_data[116]", "psr_rsp_data[117]", "psr_rsp_data[118]", "psr_rsp_data[119]", "psr_rsp_data[120]", "psr_rsp_data[121]", "psr_rsp_data[122]", "psr_rsp_data[123]", "psr_rsp_data[124]", "psr_rsp_data[125]", "psr_rsp_data[126]", "psr_rsp_data[127]"]
+reason = "bits 127:96 of a partial-sum word belong to a fourth lane, which a three-lane block does not have; the interface ignores them on read"
+
+# clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage_reg"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.first_stage_reg"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and enters its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n_synchronized_reg", "u_ring_reset.rst_n_synchronized_reg"]
+reason = "each domain's in-reset flag reaches the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.crossing_request_reg", "u_ring.status_acknowledge_reg", "u_ring_core.crossing_acknowledge_reg", "u_ring_core.status_request_reg"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.crossing_payload[*]_reg", "u_ring.crossing_control_reg"]
+reason = "ring-to-core payload, held from the request's rise until the acknowledge returns, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.status_payload[*]_reg"]
+reason = "core-to-ring status, held from the request's rise until the acknowledge returns, and taken by the ring only on the synchronized request"

@@ -1,0 +1,56 @@
+# Ledger-MLPB
+
+Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens it reduces the output gradient against the down weights, recomputes the SiLU derivative from the saved pre-activations, and adds the gate and up terms to the FP32 partial input gradients held in the neighbouring scratchpad slice, bit-exact to a fixed numeric contract. It is one flat block, `ledger_mlpb`, on ASAP7 at 1.0 GHz, with three lanes, about 59,000 standard cells and seven SRAM macros, closed with fine-grained clock gating and operand isolation.
+
+![Placed layout](runs/placement.png)
+
+The design is **not signed off**. The figures below come from commit ac4350e (RTL at commit 4a6546c); what is open is listed under Status.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, func, SS with 5% OCV | 1.0 GHz | WNS +25.2 ps after placement, ideal clocks | runs/placement.rst |
+| Scan shift clock | 100 MHz | WNS +488.0 ps after placement | runs/placement.rst |
+| Hold at SS | no violation | +0.3 ps after placement, ideal clocks; FF not yet timed | runs/placement.rst |
+| Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | testbench +test=workload |
+| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass | signoff --only bench |
+| Cells | about 48,000 planned, at most 144,000 | 59,359 after synthesis | runs/synthesis.rst |
+| Outline | rectangle 2:1, 53% utilization | core 239.76 x 119.88 um, 52.9% | runs/placement.rst |
+| Region density | at most 65% | 47.9% worst | runs/placement.rst |
+| SLVT share | at most 28% of cells | 17.8% after placement | runs/placement.rst |
+| Static IR drop | at most 2% per rail | not yet run | |
+| Idle power | at most 15% of full load | not yet run | |
+| Half-load power | at most 60% of full load | not yet run | |
+| Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | signoff --only coverage |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors | signoff --only mutants |
+
+## Status
+
+Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow through detailed placement with its floorplan and scan checks.
+
+Open: clock trees, routing, GDS and the hand-off views, the complete sign-off run, the scan flush, power-ratio and SLVT scripts on the final netlist, and RTL freeze. Each sign-off miss stands in signoff/pending.
+
+## Use
+
+The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
+
+    make ci            # the test command: model tests, four-state check, signoff's function group, flow through global placement, early sign-off
+    make place         # synthesis, floorplan, power grid, placement
+    make model-test    # reference model tests
+    make function      # signoff run --only lock,design,bench,coverage,mutants
+
+`build/` holds every build output and is not committed.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the top-level testbench and the macros' behavioural models |
+| model/ | the bit-exact reference model and the test-case generator |
+| tests/ | model tests, generated cases, the four-state check, fault patches |
+| constraints/ | SDC for func and shift |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | the run table and records |
