@@ -86,3 +86,10 @@ reason = "ring-to-core payload, held from the request's rise until the acknowled
 scheme = "qualified"
 from = ["u_ring_core.status_payload[*]_reg"]
 reason = "core-to-ring status, held from the request's rise until the acknowledge returns, and taken by the ring only on the synchronized request"
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops after synthesis and stitched into 16 chains after global placement; the RTL declares the scan ports and ties scan_out low"

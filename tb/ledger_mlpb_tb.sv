@@ -129,13 +129,16 @@ module ledger_mlpb_tb;
     .ring_out_valid (ring_out_valid)
   );
 
+  // models drive the block's inputs and sample its outputs at the falling
+  // edge of their clock, so a netlist without delays sees no race.
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts at an odd offset, so its edges never meet those of clk.
+  // the ring clock starts at an odd offset, so its edges never meet those of clk
   initial begin
     #3.37;
     forever #5.0 ring_clk = ~ring_clk;
@@ -189,7 +192,7 @@ module ledger_mlpb_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Resets are asynchronous at the pins, so they move a little after a clock edge.
+  // resets are asynchronous at the pins, so they change a little after a clock edge
   task automatic core_reset_fall();
     @(posedge clk);
     #(period_ns * 0.3);
@@ -204,16 +207,8 @@ module ledger_mlpb_tb;
     jobs_done = 0;
   endtask
 
-  task automatic ring_reset_pulse();
-    ring_rst_n = 1'b0;
-    #(RESET_NS);
-    @(posedge ring_clk);
-    #2.9;
-    ring_rst_n = 1'b1;
-  endtask
-
-  // Both resets low from power-up for RESET_NS with both clocks running.
-  // Nothing is judged until the synchronizers have passed the reset.
+  // both resets are low from power-up with both clocks running. nothing is
+  // judged until the synchronizers have passed the reset.
   task automatic boot(input bit read_info);
     #(RESET_NS / 2.0);
     router.active = 1;
@@ -250,13 +245,13 @@ module ledger_mlpb_tb;
   endfunction
 
   task automatic open_case(input string name, output bit found);
-    string suffixes [0:8];
+    string suffixes [0:7];
     int groups;
     int step_words;
     int passes;
     int per_pass;
     suffixes = '{".config.hex", ".table.hex", ".s0.hex", ".s1.hex", ".s2.hex", ".s3.hex",
-                 ".init.hex", ".expect.hex", ".config.hex"};
+                 ".init.hex", ".expect.hex"};
     case_prefix = $sformatf("tests/cases/%s_L%0d", name, lanes);
     found = 1;
     for (int n = 0; n < 8; n++) begin
@@ -328,7 +323,7 @@ module ledger_mlpb_tb;
   endtask
 
   // STATUS may lag the core by up to twelve ring cycles, so it is read until
-  // it matches or the lag has passed.
+  // it matches or the lag has passed
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int ring_cycles,
                              input string what);
     logic [31:0] status;
@@ -344,9 +339,9 @@ module ledger_mlpb_tb;
   task automatic start_job();
     bit accepted;
     realtime limit;
-    ports.link_allowed = 1;
     router.restart_measure();
     ring.write(CONTROL, 32'h1, accepted);
+    ports.link_allowed = 1;
     limit = $realtime + 300.0;
     while (op_link_up !== 1'b1 && $realtime < limit) @(posedge clk);
     if (op_link_up !== 1'b1) fail("op_link_up did not rise within 30 ring cycles of START");
@@ -433,7 +428,7 @@ module ledger_mlpb_tb;
     if (per_width > FIGURE_LIMIT) fail($sformatf("cycles_per_width %0.2f is above %0.1f", per_width, FIGURE_LIMIT));
   endtask
 
-  // Every stream at half the rate that the lanes need at full throughput.
+  // every stream at half the rate that the lanes need
   task automatic test_half_load();
     int step_words;
     bit found;
@@ -494,13 +489,12 @@ module ledger_mlpb_tb;
     run_case("numeric");
   endtask
 
-  // A core reset cuts reset_a. The new job is set up on the ring side while
+  // a core reset cuts reset_a. the new job is set up on the ring side while
   // the core is in reset, and its first operand word and its START are
   // offered in the first cycle after rst_n rises.
   task automatic cut_and_restart(input bit during_sweep);
     bit found;
     bit accepted;
-    logic [31:0] status;
     realtime fall_time;
     int held;
     watchdog_ns = 80000.0 + 40000.0 * period_ns;
@@ -515,10 +509,15 @@ module ledger_mlpb_tb;
     load_job();
     start_job();
 
+    // a stall of 60 cycles fills the write FIFO while reads are still
+    // outstanding. the reset falls three cycles after ready returns, while
+    // the FIFO's beats are presented.
     if (during_sweep) begin
       while (scratchpad.write_count < 8 * case_groups * case_step_words) @(posedge clk);
       scratchpad.stall_writes = 1;
-      wait_cycles(40);
+      wait_cycles(60);
+      scratchpad.stall_writes = 0;
+      wait_cycles(3);
     end else begin
       while (router.sent[0] < 3 * case_width) @(posedge clk);
     end
@@ -528,6 +527,7 @@ module ledger_mlpb_tb;
     router.discard();
     ring.refusal_fails = 0;
     wait_cycles(4);
+    scratchpad.stall_writes = during_sweep;
     scratchpad.mark_stale();
     held = scratchpad.pending_count;
 
@@ -551,17 +551,16 @@ module ledger_mlpb_tb;
     ring.refusal_fails = 1;
     finish_job(job_timeout());
     check_drained();
-    $display("%0d responses were held across the reset and presented after it", held);
+    $display("%0d writes presented as rst_n fell, %0d responses held across the reset", scratchpad.discarded, held);
     if (router.offered != 1) fail("the operand word without credit was not offered");
   endtask
 
-  // A core write is cut by a ring reset and then by a core reset, each in
-  // the middle of its handshake, and a status transfer is cut by a ring reset
-  // at the end of a job.
+  // a core write is cut by a ring reset and then by a core reset, each in
+  // mid-handshake, and a status transfer is cut by a ring reset at the end
+  // of a job
   task automatic test_ring_reset();
     bit found;
     bit accepted;
-    logic [31:0] status;
     realtime fall_time;
     watchdog_ns = 80000.0 + 30000.0 * period_ns;
     boot(1);
@@ -667,8 +666,11 @@ module ledger_mlpb_tb;
     return 256 * value[15] + magnitude;
   endfunction
 
+  int spare_words [0:3];
+  int spare_count = 0;
+
   // table words that no element of the queued job reads
-  task automatic unused_table_words(output int words [0:3], output int count);
+  task automatic find_spare_words();
     bit used [0:511];
     logic [127:0] word;
     int per_pass;
@@ -686,21 +688,18 @@ module ledger_mlpb_tb;
         if (lane < lanes && lanes * pass + lane < case_features) used[table_index(word[16*m +: 16])] = 1;
       end
     end
-    count = 0;
-    for (int n = 0; n < 256 && count < 4; n++) begin
+    spare_count = 0;
+    for (int n = 0; n < 256 && spare_count < 4; n++) begin
       if (!used[2*n] && !used[2*n + 1]) begin
-        words[count] = n;
-        count++;
+        spare_words[spare_count] = n;
+        spare_count++;
       end
     end
   endtask
 
   task automatic test_control();
     bit found;
-    logic [31:0] status;
     logic [31:0] info;
-    int spare [0:3];
-    int spare_count;
     int single_width;
     int single_features;
     int single_psum_base;
@@ -759,12 +758,12 @@ module ledger_mlpb_tb;
     write_register(CONTROL, 32'h1);
     wait_status(START_REFUSED | BUSY, START_REFUSED | BUSY, 2 * STATUS_LAG, "START while busy");
     configure(single_width, single_features, single_psum_base, single_out_base);
-    unused_table_words(spare, spare_count);
-    for (int n = 0; n < spare_count; n++) write_register(spare[n][8:0], ~ring.table_words[spare[n]]);
+    find_spare_words();
+    for (int n = 0; n < spare_count; n++) write_register(spare_words[n][8:0], ~ring.table_words[spare_words[n]]);
     router.append(single_prefix, 2 * single_width, single_width / 2 * ceiling(lanes, 4),
                   ceiling(single_width, lanes) * single_features * ceiling(lanes, 4), 16 * ceiling(lanes, 4));
     finish_job(job_timeout());
-    for (int n = 0; n < spare_count; n++) write_register(spare[n][8:0], ring.table_words[spare[n]]);
+    for (int n = 0; n < spare_count; n++) write_register(spare_words[n][8:0], ring.table_words[spare_words[n]]);
 
     // job B with the registers written during job A
     open_case("single", found);
@@ -794,20 +793,18 @@ module ledger_mlpb_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     for (int n = 0; n < 16; n++) case_config[n] = '0;
-    case (test_name)
-      "workload": test_workload();
-      "half_load": test_half_load();
-      "idle": test_idle();
-      "backpressure": test_backpressure();
-      "single": test_single();
-      "partial": test_partial();
-      "reset_down": cut_and_restart(0);
-      "reset_sweep": cut_and_restart(1);
-      "ring_reset": test_ring_reset();
-      "numeric": test_numeric();
-      "control": test_control();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "workload") test_workload();
+    else if (test_name == "half_load") test_half_load();
+    else if (test_name == "idle") test_idle();
+    else if (test_name == "backpressure") test_backpressure();
+    else if (test_name == "single") test_single();
+    else if (test_name == "partial") test_partial();
+    else if (test_name == "reset_down") cut_and_restart(0);
+    else if (test_name == "reset_sweep") cut_and_restart(1);
+    else if (test_name == "ring_reset") test_ring_reset();
+    else if (test_name == "numeric") test_numeric();
+    else if (test_name == "control") test_control();
+    else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
 

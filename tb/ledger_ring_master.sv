@@ -62,7 +62,7 @@ module ledger_ring_master (
     if (active) begin
       if (ring_rst_n !== 1'b1 && !previous_reset_n && since_fall >= 3 && ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b while the ring domain is in reset", ring_out_valid));
-      if ((ring_rst_n === 1'b1 || (!previous_reset_n && since_fall >= 3)) && $isunknown(ring_out_valid))
+      if ((ring_rst_n === 1'b1 || (!previous_reset_n && since_fall >= 3)) && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
         fail("ring_out_valid is unknown");
       if (ring_out_valid === 1'b1) begin
         if (captured_count < CAPTURE_DEPTH) captured[captured_count] = ring_out_data;
@@ -84,8 +84,8 @@ module ledger_ring_master (
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // One packet out and back. The packet is driven for one ring cycle from a
-  // falling edge, so the node takes it at the next rising edge (node_time).
+  // one packet out and back. it is driven for one ring cycle from a falling
+  // edge, so the node takes it at the next rising edge (node_time).
   task automatic exchange(input logic [63:0] sent, input bit spaced, output logic [63:0] back,
                           output bit arrived);
     @(negedge ring_clk);
@@ -152,7 +152,7 @@ module ledger_ring_master (
     if (!done) fail($sformatf("read of 0x%03h lost on every attempt", address));
   endtask
 
-  // Refused core writes are sent again until accepted.
+  // refused core writes are sent again until accepted
   task automatic write(input logic [8:0] address, input logic [31:0] data, output bit accepted);
     logic [63:0] sent;
     logic [63:0] back;

@@ -71,8 +71,8 @@ module ledger_router (
     endcase
   endfunction
 
-  // Appends a job's words behind whatever is still queued, as a router
-  // does when two jobs follow each other.
+  // a job's words go behind whatever is still queued, as when two jobs
+  // follow each other
   task automatic append(input string prefix, input int count0, input int count1,
                         input int count2, input int count3);
     int counts [0:3];

@@ -95,8 +95,8 @@ module ledger_scratchpad (
     expected_left = 0;
   endtask
 
-  // Memory from the init records, and one queue of expected data per address
-  // in file order. The order of writes within a pass is not assumed.
+  // memory from the init records, and one queue of expected data per
+  // address in file order, since the order of writes within a pass is free
   task automatic load(input string prefix, input int init_count, input int expect_count,
                       input int per_pass);
     int address;
@@ -125,8 +125,8 @@ module ledger_scratchpad (
     expected_left = expect_count;
   endtask
 
-  // Responses held for requests of a job cut by reset carry a marker from
-  // now on, so a block that takes one gives wrong results.
+  // responses held for a job cut by reset carry a marker from now on, so a
+  // block that takes one gives wrong results
   task automatic mark_stale();
     for (int n = 0; n < pending_count; n++) pending_data[(pending_first + n) % PENDING] = STALE;
   endtask
@@ -211,8 +211,8 @@ module ledger_scratchpad (
     int slot;
     if (active) begin
 
-      // A response may go out in this cycle if psr_rsp_ready allowed it two
-      // cycles ago. Latency counts only such cycles.
+      // a response may go out in this cycle if psr_rsp_ready allowed it two
+      // cycles ago, and latency counts only such cycles
       response_allowed = response_ready_history[1];
       if (response_allowed) allowed_cycles++;
 
