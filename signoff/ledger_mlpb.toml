@@ -36,9 +36,12 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# the workload's window leaves out the table load before the job
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # the four-state reset check catches a control register without reset
 [[fault]]

@@ -471,10 +471,12 @@ module ledger_mlpb_tb;
     run_case("partial");
   endtask
 
+  // the wide pass has over 1,024 pairs and over 512 column groups
   task automatic test_single();
-    watchdog_ns = 60000.0 + 20000.0 * period_ns;
+    watchdog_ns = 60000.0 + 90000.0 * period_ns;
     boot(1);
     run_case("single");
+    run_case("wide");
   endtask
 
   task automatic test_partial();
