@@ -296,6 +296,43 @@ All targets are met at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also 
 
 The partial-sum ports leave 320 ps inside the block, so each of their signals goes straight to or from a flip-flop at the pin, and the ready latency of two cycles keeps every ready input from steering a register in its arrival cycle. Port drivers are BUFx4_ASAP7_75t_L and loads are 5 fF.
 
+Floorplan
+---------
+
+The core is sized from the first synthesis at three lanes: 8,224.8 um2 of standard cells and 7,032.4 um2 of macros over 53% utilization give 28,786 um2, which at 2:1 on the ASAP7 row and site grid is a core of 239.76 x 119.88 um and a die of 241.92 x 122.04 um. The long edges face north and south.
+
+The weight macros (16.72 x 84 um, all pins on one edge on M4) take 70% of the core height, so they stand in the two north corners: the down-weight pair at the west and the gate/up pair at the east, each pair with a 15 um channel between its macros for pin access and hold buffers, and the west pair mirrored so that every pin edge faces the center. The pre-activation macro stands west of the middle of the north edge, and the sigmoid table and the gradient buffer east of it, with a 48 um strip between them for the sequencer, the derivative unit and the operand ingress under the operand pins. The three lanes fill the center from the south edge upward, lane 0 at the west, over a strip of partial-sum port registers along the south edge. Every macro has a 2 um halo and a placement blockage over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Contents
+     - Density after placement
+   * - West band
+     - Reset synchronizers, scan, spill of lane 0
+     - 47.1%
+   * - Down weights
+     - Channel of the down-weight pair
+     - 39.2%
+   * - Lanes
+     - Three lanes and the partial-sum strip
+     - 47.6%
+   * - North strip
+     - Sequencer, derivative unit, ingress, buffer control
+     - 47.9%
+   * - Gate/up weights
+     - Channel of the gate/up pair
+     - 41.4%
+   * - East band
+     - Ring node beside the ring pins
+     - 41.5%
+
+No region may start above 65%. Pins are placed by interface: the operand port and the clock and reset in the middle of the north edge, the partial-sum ports on the south edge with each lane's 32 bits under that lane and the control and address pins between the lane slices, the ring on the east edge and scan on the west edge, all on M4 and M5.
+
+The power grid has M1 and M2 rails at the 0.54 um row pitch, M5 vertical straps and M6 horizontal straps at a 5.4 um pitch, and M8 horizontal straps (1.0 um wide, 10.8 um pitch) and M9 vertical straps (1.6 um wide, 21.6 um pitch) that are the block's supply pins. M6 and M8 run in parallel, so the M8 straps join the M5 straps through stacked vias and M7 carries no strap. The macros join the grid from their M4 pins through M5 straps at a 2.16 um pitch. Signals route on M2 to M7, clocks on M4 to M7.
+
 Power
 -----
 
