@@ -4,15 +4,15 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Placed layout](runs/placement.png)
 
-The design is **not signed off**. The figures below come from commit ac4350e (RTL at commit 4a6546c); what is open is listed under Status.
+The design is **not signed off**: it is placed but not yet routed. The layout figures below come from commit ac4350e and the testbench, coverage and mutant figures from commit e445d4c (the RTL is unchanged since commit 4a6546c); what is open is listed under Status.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, func, SS with 5% OCV | 1.0 GHz | WNS +25.2 ps after placement, ideal clocks | runs/placement.rst |
 | Scan shift clock | 100 MHz | WNS +488.0 ps after placement | runs/placement.rst |
 | Hold at SS | no violation | +0.3 ps after placement, ideal clocks; FF not yet timed | runs/placement.rst |
-| Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | testbench +test=workload |
-| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass | signoff --only bench |
+| Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | runs/function.rst |
+| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass | runs/function.rst |
 | Cells | about 48,000 planned, at most 144,000 | 59,359 after synthesis | runs/synthesis.rst |
 | Outline | rectangle 2:1, 53% utilization | core 239.76 x 119.88 um, 52.9% | runs/placement.rst |
 | Region density | at most 65% | 47.9% worst | runs/placement.rst |
@@ -20,14 +20,14 @@ The design is **not signed off**. The figures below come from commit ac4350e (RT
 | Static IR drop | at most 2% per rail | not yet run | |
 | Idle power | at most 15% of full load | not yet run | |
 | Half-load power | at most 60% of full load | not yet run | |
-| Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | signoff --only coverage |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 5 survivors | signoff --only mutants |
+| Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors that reach no output | runs/function.rst |
 
 ## Status
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow through detailed placement with its floorplan and scan checks.
 
-Open: clock trees, routing, GDS and the hand-off views, the complete sign-off run, the scan flush, power-ratio and SLVT scripts on the final netlist, and RTL freeze. Each sign-off miss stands in signoff/pending.
+Open: clock trees, routing, GDS and the hand-off views, the complete sign-off run, the scan flush, power-ratio and SLVT scripts on the final netlist, and RTL freeze. Every check that needs the routed database stands in signoff/pending with its reason. Known weaknesses are listed in runs/function.rst: four mutants survive because no output shows them, three RTL assertions fire before reset when a simulation starts from random state, and the numeric case has a single pass.
 
 ## Use
 
