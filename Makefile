@@ -92,6 +92,7 @@ clean-flow:
 # back end: clock trees, routing, GDS and views
 
 -include flow/backend.mk
+-include flow/checks.mk
 
 # function: model, four-state reset check, sign-off's function group
 

@@ -1,0 +1,37 @@
+VIEWS ?= build/views
+
+# $(1) database without extension, $(2) mode
+report = $(call stage,report_$(1)_$(2),$(FLOW_BUILD)/$(1).odb flow/report.tcl constraints/ledger_mlpb_$(2).sdc,placement,MODE=$(2) STAGE=$(1) $(openroad) flow/report.tcl)
+
+# $(1) corner, $(2) mode
+view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/ledger_mlpb_$(2).sdc,placement,VIEWS=$(VIEWS) CORNER=$(1) MODE=$(2) $(openroad) flow/views.tcl)
+
+# back-end stages
+
+.PHONY: cts global-route route finish views flow
+cts: place
+	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/cts.tcl)
+	$(call report,5_cts,func)
+	$(call report,5_cts,shift)
+
+global-route: cts
+	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/global_route.tcl)
+	$(call report,6_1_global_route,func)
+	$(call report,6_1_global_route,shift)
+
+route: global-route
+	$(call stage,route,$(FLOW_BUILD)/6_1_global_route.odb flow/route.tcl flow/corners.tcl,placement,$(openroad) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(FLOW_BUILD)/6_route.odb flow/finish.tcl,placement,PYTHON=$(PYTHON) $(openroad) flow/finish.tcl)
+	$(call report,6_final,func)
+	$(call report,6_final,shift)
+	$(call stage,final_image,$(FLOW_BUILD)/6_final.odb flow/final_image.tcl,placement,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/final_image.tcl)
+
+views: finish
+	$(call view,slow,func)
+	$(call view,typical,func)
+	$(call view,fast,func)
+	$(call view,typical,shift)
+
+flow: finish

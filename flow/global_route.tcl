@@ -1,0 +1,57 @@
+source flow/settings.tcl
+source $platform_dir/liberty_suppressions.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# global route
+set layer_adjustment 0.25
+set congestion_iterations 50
+
+# repair on the global routes
+set hold_margin 5
+set setup_margin 0
+
+source flow/corners.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/ledger_mlpb_func.sdc
+
+# scan_en is freed as in the tree, so hold repair also sees the shift paths, and the
+# resets keep the hold check that they have in shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells $dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/6_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# electrical and timing repair on the global routes, each followed by legalization
+# and a reroute of the nets that moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+write_guides $build/6_1_global_route.guide
+write_db $build/6_1_global_route.odb
