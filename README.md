@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Placed layout](runs/placement.png)
 
-The design is **not signed off**: it is placed but not yet routed. The layout figures below come from commit ac4350e and the testbench, coverage and mutant figures from commit e445d4c (the RTL is unchanged since commit 4a6546c); what is open is listed under Status.
+The design is **not signed off**: it is placed but not yet routed. The layout figures below come from the placed database of commit ac4350e (the power, SLVT and scan figures were measured on it with the scripts of commit 5ae3989), and the testbench, coverage and mutant figures from commit e445d4c (the RTL is unchanged since commit 4a6546c); what is open is listed under Status.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -16,10 +16,11 @@ The design is **not signed off**: it is placed but not yet routed. The layout fi
 | Cells | about 48,000 planned, at most 144,000 | 59,359 after synthesis | runs/synthesis.rst |
 | Outline | rectangle 2:1, 53% utilization | core 239.76 x 119.88 um, 52.9% | runs/placement.rst |
 | Region density | at most 65% | 47.9% worst | runs/placement.rst |
-| SLVT share | at most 28% of cells | 17.8% after placement | runs/placement.rst |
+| SLVT share | at most 28% of cells | 17.79% after placement | scripts/slvt_share.tcl |
 | Static IR drop | at most 2% per rail | not yet run | |
-| Idle power | at most 15% of full load | not yet run | |
-| Half-load power | at most 60% of full load | not yet run | |
+| Idle power | at most 15% of full load | 7.2% on the placed netlist, estimated parasitics (estimate) | scripts/power_ratio.sh |
+| Half-load power | at most 60% of full load | 54.6% on the placed netlist, estimated parasitics (estimate) | scripts/power_ratio.sh |
+| Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 chains flush on the placed netlist | scripts/scan_flush.sh |
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors that reach no output | runs/function.rst |
 
@@ -37,6 +38,7 @@ The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Ic
     make place         # synthesis, floorplan, power grid, placement
     make model-test    # reference model tests
     make function      # signoff run --only lock,design,bench,coverage,mutants
+    make own-checks    # scan flush, SLVT share and power ratios on the final netlist (SCAN_NETLIST, SLVT_ODB, POWER_NETLIST, POWER_PARASITICS override the inputs)
 
 `build/` holds every build output and is not committed.
 
