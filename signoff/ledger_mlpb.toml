@@ -96,3 +96,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after synthesis and stitched into 16 chains after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# placement that swaps every cell to SLVT fails the SLVT share check
+[[fault]]
+patch = "tests/faults/slvt_share_swap.patch"
+build = "make place"
+command = "make slvt-share SLVT_ODB=build/flow/4_place.odb"
+says = "SLVT FAIL"
+needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_pdn.odb", "build/flow/4_1_global_place.odb", "build/flow/4_place.odb"]
+
+# a core clock constrained ten times too fast fails the idle and half-load power ratios
+[[fault]]
+patch = "tests/faults/power_clock_period.patch"
+command = "make power-ratio"
+says = "POWER FAIL idle"
+needs = ["build/flow/6_final.v", "build/views/ledger_mlpb_TT.spef"]
+release = true
