@@ -22,10 +22,11 @@ openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
 settings = awk '/^\# (kit|synthesis|floorplan|power grid|placement)$$/ { keep = ($$0 == "\# kit" || $$0 == "\# $(1)") } keep' flow/settings.tcl
 
 # $(1) stage, $(2) input files, $(3) settings section, $(4) command
-# a stage runs again only when the content of its inputs or of its settings section changed
+# a stage runs again only when the content of its inputs or of its settings section changed;
+# the hash leaves out the build folder's path, so a build folder can be moved or copied
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@sum=$$({ sha256sum $(2); $(call settings,$(3)); } | sha256sum | cut -d' ' -f1); \
+	@sum=$$({ sha256sum $(2) | sed 's| $(FLOW_BUILD)/| |'; $(call settings,$(3)); } | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -44,7 +45,7 @@ timing = $(call stage,timing_$(1)_$(2),$(FLOW_BUILD)/$(1).odb flow/timing.tcl co
 .PHONY: synth floorplan pdn global-place place
 synth:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(if $(DESIGN_INCLUDES),$$(find $(DESIGN_INCLUDES) -type f)) flow/synth.tcl,synthesis,$(YOSYS) -c flow/synth.tcl)
+	$(call stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(if $(DESIGN_INCLUDES),$$(find $(DESIGN_INCLUDES) -type f | sort)) flow/synth.tcl,synthesis,$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl constraints/ledger_mlpb_func.sdc,floorplan,$(openroad) flow/floorplan.tcl)

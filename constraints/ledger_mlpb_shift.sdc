@@ -56,8 +56,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# the bypassed resets also reach the synchronizer of the other domain's in-reset flag,
-# so those crossings keep the bound of one core period beyond the port budget
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]

@@ -299,7 +299,25 @@ The partial-sum ports leave 320 ps inside the block, so each of their signals go
 Floorplan
 ---------
 
-The core is sized from the first synthesis at three lanes: 8,224.8 um2 of standard cells and 7,032.4 um2 of macros over 53% utilization give 28,786 um2, which at 2:1 on the ASAP7 row and site grid is a core of 239.76 x 119.88 um and a die of 241.92 x 122.04 um. The long edges face north and south.
+The core is sized from the first synthesis at three lanes: 8,224.8 um2 of standard cells and 7,032.4 um2 of macros over 53% utilization give 28,786 um2, which at 2:1 on the ASAP7 row and site grid is the outline below. The long edges face north and south. The outline is fixed from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 241.92
+     - 122.04
+     - 29,523.92
+   * - Core
+     - 239.76
+     - 119.88
+     - 28,742.43
+
 
 The weight macros (16.72 x 84 um, all pins on one edge on M4) take 70% of the core height, so they stand in the two north corners: the down-weight pair at the west and the gate/up pair at the east, each pair with a 15 um channel between its macros for pin access and hold buffers, and the west pair mirrored so that every pin edge faces the center. The pre-activation macro stands west of the middle of the north edge, and the sigmoid table and the gradient buffer east of it, with a 48 um strip between them for the sequencer, the derivative unit and the operand ingress under the operand pins. The three lanes fill the center from the south edge upward, lane 0 at the west, over a strip of partial-sum port registers along the south edge. Every macro has a 2 um halo and a placement blockage over it.
 
@@ -331,7 +349,7 @@ The weight macros (16.72 x 84 um, all pins on one edge on M4) take 70% of the co
 
 No region may start above 65%. Pins are placed by interface: the operand port and the clock and reset in the middle of the north edge, the partial-sum ports on the south edge with each lane's 32 bits under that lane and the control and address pins between the lane slices, the ring on the east edge and scan on the west edge, all on M4 and M5.
 
-The power grid has M1 and M2 rails at the 0.54 um row pitch, M5 vertical straps and M6 horizontal straps at a 5.4 um pitch, and M8 horizontal straps (1.0 um wide, 10.8 um pitch) and M9 vertical straps (1.6 um wide, 21.6 um pitch) that are the block's supply pins. M6 and M8 run in parallel, so the M8 straps join the M5 straps through stacked vias and M7 carries no strap. The macros join the grid from their M4 pins through M5 straps at a 2.16 um pitch. Signals route on M2 to M7, clocks on M4 to M7.
+The power grid has M1 and M2 rails at the 0.54 um row pitch, M5 vertical straps and M6 horizontal straps at a 5.4 um pitch, M7 vertical straps (0.544 um wide, 10.8 um pitch), and M8 horizontal straps (1.0 um wide, 10.8 um pitch) and M9 vertical straps (1.6 um wide, 21.6 um pitch) that are the block's supply pins. Each layer joins the next through its own crossings. A stack of vias from M5 straight to M8 was tried first and left M6 landings wider than the 0.64 um that M6 allows and M7 landings that enclose their cuts too little, so the M7 straps take about 11% of the M7 tracks instead. The macros join the grid from their M4 pins through M5 straps at a 2.16 um pitch. Signals route on M2 to M7, clocks on M4 to M7.
 
 Power
 -----

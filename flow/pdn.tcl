@@ -7,20 +7,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# rails, then M5 and M6 straps, then the supply pins on M8 and M9
+# rails, then M5, M6 and M7 straps, then the supply pins on M8 and M9
 define_pdn_grid -name core -voltage_domains Core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 run in parallel, so the M8 straps lie midway between M6 pairs and join the M5
-# straps through stacked vias, which leave only via landings on M6 and M7
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# a stack from M5 to M8 leaves M6 landings wider than M6 may be and M7 landings
+# that enclose their cuts too little, so each layer joins the next by straps; the
+# default cut pitches on V6 and V8 break the deck's spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # srams from their M4 pins through M5 straps

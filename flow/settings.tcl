@@ -73,6 +73,10 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m7_offset 2.7
 set m8_width 1.0
 set m8_spacing 0.4
 set m8_pitch 10.8

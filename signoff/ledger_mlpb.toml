@@ -2,14 +2,16 @@ include = "signoff/ledger_mlpb.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database signed off; an earlier stage can be judged with -D stage=4_place
+# the database signed off; an earlier stage can be judged with -D stage=4_place,
+# and another build folder with -D flow=DIR
 [vars]
 stage = "6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
