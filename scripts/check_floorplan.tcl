@@ -73,26 +73,46 @@ if {[dict size $macros] != 7} {
     exit 1
 }
 
-# utilization as sized, with each scan flop at the area of its plain twin and taps left out
+# utilization as the core was sized: synthesized cells and macros over the core
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set synth_area 0.0
+set unknown {}
+set instances 0
+set synth_netlist [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "$::env(FLOW_BUILD)/1_synth.v"}]
+if {[file readable $synth_netlist]} {
+    set netlist [open $synth_netlist]
+    foreach {line name} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\S+\s*\($} [read $netlist]] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            lappend unknown $name
+            continue
+        }
+        set synth_area [expr {$synth_area + [area $master]}]
+        incr instances
+    }
+    close $netlist
+    set sized [expr {100 * $synth_area / $core_area}]
+    # one point of tolerance covers the core's sides rounded to whole rows and sites
+    result [expr {$instances > 0 && ![llength $unknown] && abs($sized - 100 * $utilization) <= 1.0}] "utilization at floorplan" \
+        [format "%.1f%% from %d synthesized instances, planned %.0f%% within one point%s" $sized $instances \
+            [expr {100 * $utilization}] [expr {[llength $unknown] ? ", no master [lindex $unknown 0]" : ""}]]
+} else {
+    result 0 "utilization at floorplan" "no synthesized netlist $synth_netlist"
+}
+
+# utilization of this database, which after the clock tree, hold repair and fill is not the start
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set name [$master getName]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area $master]}]
-    } elseif {[regexp {^SDFHx([0-9])(_ASAP7_75t_.*)$} $name -> drive flavour]} {
-        set cell_area [expr {$cell_area + [area [$db findMaster DFFHQNx$drive$flavour]]}]
-    } elseif {![string match TAPCELL* $name]} {
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         set cell_area [expr {$cell_area + [area $master]}]
     }
 }
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set sized [expr {100 * ($cell_area + $macro_area) / $core_area}]
-# one point of tolerance covers the core's sides rounded to whole rows and sites and the
-# buffers that timing-driven global placement keeps
-result [expr {abs($sized - 100 * $utilization) <= 1.0}] "utilization at floorplan" \
-    [format "%.1f%%, planned %.0f%% within one point" $sized [expr {100 * $utilization}]]
+puts [format "INFO  %-34s %.1f%%, %.0f um2 of cells and %.0f um2 of macros over %.0f um2, fill and taps left out" \
+    "utilization of the database" [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # regions bounded by the macros
 set halo [expr {round($macro_halo * $dbu)}]
@@ -122,7 +142,7 @@ foreach {name box} $regions {
     set cells 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
         set inst_box [$inst getBBox]
         set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
         set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
@@ -360,6 +380,8 @@ result [expr {!$high_signals}] "signal pins" "$high_signals signal pins above M7
 
 set supply_layers {}
 set m7_straps 0
+set m7_other 0
+set m7_strap_width [expr {round($m7_width * $dbu)}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     foreach bterm [$net getBTerms] {
@@ -371,14 +393,18 @@ foreach name {VDD VSS} {
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && max([$box getDX], [$box getDY]) > 2 * $dbu} {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || max([$box getDX], [$box getDY]) <= 2 * $dbu} continue
+            if {[$box getDY] > [$box getDX] && [$box getDX] == $m7_strap_width} {
                 incr m7_straps
+            } else {
+                incr m7_other
             }
         }
     }
 }
 result [expr {[lsort [dict keys $supply_layers]] eq {M8 M9}}] "supply pins" "on [join [lsort [dict keys $supply_layers]] {, }]"
-result [expr {!$m7_straps}] "M7 free of straps" "$m7_straps supply shapes on M7 longer than 2 um"
+result [expr {$m7_straps && !$m7_other}] "M7 straps" \
+    "$m7_straps vertical supply straps $m7_width um wide on M7, $m7_other other supply shapes longer than 2 um"
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -19,16 +19,46 @@ set height [$box getDY]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 
-# chain 3 cut after its first flop
-set first ""
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        set first [$iterm getInst]
+# chain 3 cut after its first flop, past any buffers that the clock tree and hold repair put on it
+proc chain_load {net} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            return $iterm
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffer $iterm
+        }
     }
+    if {$buffer eq ""} {
+        error "scan chain 3 ends at net [$net getName]"
+    }
+    return $buffer
 }
-foreach iterm [[[$first findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
+
+set load [chain_load [[$block findBTerm {scan_in[3]}] getNet]]
+while {[[$load getMTerm] getName] ne "SI"} {
+    set load [chain_load [[[$load getInst] findITerm Y] getNet]]
+}
+[chain_load [[[$load getInst] findITerm QN] getNet]] disconnect
+
+# the core 10 um shorter at the south, as if sized for a smaller netlist
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set short_core [odb::Rect]
+$short_core init [$core xMin] [expr {[$core yMin] + 10 * $dbu}] [$core xMax] [$core yMax]
+$block setCoreArea $short_core
+
+# 5,000 logic cells piled into the south-east corner of the east band
+set x [expr {[$core xMax] - 10 * $dbu}]
+set y [expr {[$core yMin] + 20 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {$moved == 5000} break
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+        $inst setLocation $x $y
+        incr moved
     }
 }
 

@@ -10,6 +10,22 @@ def pins(statement):
     return {name: net.strip() for name, net in re.findall(r"\.(\w+)\(([^()]*)\)", statement)}
 
 
+# the scan load reached from a net through buffers; a flop output can feed several buffers,
+# hold buffers on its functional fanout among them, so every branch is followed
+def next_scan_load(net, scan_loads, buffer_loads, statements):
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in scan_loads:
+            return net
+        nets.extend(pins(statements[index])["Y"] for index in buffer_loads.get(net, []))
+    return None
+
+
 # chain 3 opened after its 400th flop, whose successor is left with SI unconnected
 def cut(text):
     statements = text.split(";")
@@ -23,18 +39,18 @@ def cut(text):
         if "SI" in connections and "QN" in connections:
             scan_loads[connections["SI"]] = index
         elif words[0].startswith(("BUF", "HB")) and "A" in connections:
-            buffer_loads[connections["A"]] = index
+            buffer_loads.setdefault(connections["A"], []).append(index)
 
     net = f"scan_in[{CUT_CHAIN}]"
     for _ in range(CUT_AFTER):
-        while net not in scan_loads:
-            if net not in buffer_loads:
-                sys.exit(f"chain {CUT_CHAIN} ends at net {net} before {CUT_AFTER} flops")
-            net = pins(statements[buffer_loads[net]])["Y"]
-        net = pins(statements[scan_loads[net]])["QN"]
-    while net not in scan_loads:
-        net = pins(statements[buffer_loads[net]])["Y"]
-    index = scan_loads[net]
+        found = next_scan_load(net, scan_loads, buffer_loads, statements)
+        if found is None:
+            sys.exit(f"chain {CUT_CHAIN} ends at net {net} before {CUT_AFTER} flops")
+        net = pins(statements[scan_loads[found]])["QN"]
+    found = next_scan_load(net, scan_loads, buffer_loads, statements)
+    if found is None:
+        sys.exit(f"chain {CUT_CHAIN} ends at net {net} after {CUT_AFTER} flops")
+    index = scan_loads[found]
     statements[index] = re.sub(r"\.SI\([^()]*\)", ".SI()", statements[index])
     print(f"chain {CUT_CHAIN} cut at {statements[index].split()[1]}")
     return ";".join(statements)
