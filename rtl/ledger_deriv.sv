@@ -329,9 +329,16 @@ module ledger_deriv
 
   assign out_valid = valid[DERIV_LATENCY];
 
+  // assertions wait for the first reset, because a simulation may start from random flip-flop values
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
+
   // the unit clock must run while an element is in flight
   always @(posedge clk) begin
-    if (!rst && (in_valid || valid != '0)) begin
+    if (reset_seen && !rst && (in_valid || valid != '0)) begin
       assert (unit_enable);
     end
   end

@@ -361,6 +361,13 @@ module ledger_deriv_feeder #(
     end
   end
 
-  queue_room : assert property (@(posedge clk) disable iff (rst) !queue_push || (queue_count != 2'd2) || write_grant);
+  // assertions wait for the first reset, because a simulation may start from random flip-flop values
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  queue_room : assert property (@(posedge clk) disable iff (rst || !reset_seen) !queue_push || (queue_count != 2'd2) || write_grant);
 
 endmodule

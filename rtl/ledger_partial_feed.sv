@@ -134,6 +134,13 @@ module ledger_partial_feed #(
     assign start_value[lane] = slot[lane/4][32*(lane%4) +: 32];
   end
 
-  take_needs_slot : assert property (@(posedge clk) disable iff (rst) !take || (slot_count == 2'(WORDS)));
+  // assertions wait for the first reset, because a simulation may start from random flip-flop values
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  take_needs_slot : assert property (@(posedge clk) disable iff (rst || !reset_seen) !take || (slot_count == 2'(WORDS)));
 
 endmodule
