@@ -56,3 +56,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# the bypassed resets also reach the synchronizer of the other domain's in-reset flag
+# through the reset's buffer tree; those crossings keep a bound of 6.0 ns, which is the
+# 4.0 ns port budget, the mean clock arrival of up to 0.5 ns that the input delay counts
+# from once the tree is built, and 1.5 ns for the reset tree
+set_max_delay 6000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]

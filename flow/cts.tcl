@@ -3,20 +3,26 @@ source $platform_dir/liberty_suppressions.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
+set leaf_reach 10.0
 
 # gate balancing
 set delay_buffer BUFx4_ASAP7_75t_L
-set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_rounds 4
-set delay_step 18.0
+set sram_rounds 6
+# a BUFx4 that drives the next takes about 26 ps at the slow corner; a smaller step
+# overshoots, and balancing only ever adds delay
+set delay_step 26.0
 set balance_percentile 75
 set balance_rounds 6
+set leaf_margin 20.0
 set port_margin 30.0
-set port_reach 60.0
+set port_reach 100.0
 
 # useful skew
 set skew_buffer BUFx2_ASAP7_75t_L
@@ -24,7 +30,8 @@ set skew_rounds 5
 set skew_keep 60
 
 # repair after the tree
-set hold_margin 10
+set hold_margin 5
+set hold_buffer_percent 40
 set setup_margin 0
 
 source flow/corners.tcl
@@ -98,15 +105,9 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# the tree builder would put the SRAMs on a macro tree of their own, clocked well apart
-# from the registers, so their clock pins leave the net here and join the tree below
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
-    $pin disconnect
-}
+# every port that switches meets a buffer, and nothing else, at the block edge; the
+# scan controls are held by case analysis in both modes and keep their own trees
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # the tree builder's own latency balancing overrates the nested clock gates and delays
 # the ungated registers and single gates by up to 180 ps more than the lanes, so it is
@@ -130,7 +131,7 @@ foreach clock_net {clk ring_clk} {
         }
     }
     if {!$gates || ![llength $registers]} continue
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${clock_net}_registers]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${clock_net}_register_buffer]
     set register_net [odb::dbNet_create $block ${clock_net}_registers]
     $register_net setSigType CLOCK
     place_at $buffer [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
@@ -144,6 +145,47 @@ foreach clock_net {clk ring_clk} {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
+# the tree builder can leave a leaf buffer at its branch point tens of um from the
+# registers that it drives, which breaks the clock slew limit there, so each leaf
+# buffer moves to the middle of its registers, with the dummy loads beside it
+set moved 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver]} continue
+    set x 0
+    set y 0
+    set count 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[output_net $load] eq "NULL" && ![is_register $load]} {
+            lappend dummies $load
+            continue
+        }
+        if {![is_register $load] || [[$iterm getMTerm] getName] ne "CLK"} {
+            set count 0
+            break
+        }
+        lassign [$load getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        incr count
+    }
+    if {!$count} continue
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $leaf_reach} {
+        place_at $driver $x $y
+        foreach dummy $dummies {
+            place_at $dummy $x $y
+        }
+        incr moved
+    }
+}
+puts "clock: $moved leaf buffers moved to their registers"
 
 # the built tree's latencies from here on
 set ::clock_tree_built 1
@@ -214,13 +256,15 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# a delay in front of several registers drives them as a leaf buffer would
 proc delay_pins {pins count} {
     set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cell [expr {[llength $pins] > 1 ? $::clock_root_buffer : $::delay_buffer}]
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $::delay_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-            -buffer_name clock_delay -net_name clock_delay -location $location
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -buffer_name clock_delay -net_name clock_delayed -location $location
     }
 }
 
@@ -241,6 +285,43 @@ foreach clock_object [all_clocks] {
             }
         }
         puts [format "balance: %s round %d, target %.1f ps, %d delay buffers" $clock [expr {$round + 1}] $target $added]
+        if {!$added} break
+        estimate_parasitics -placement
+    }
+}
+
+# leaf balancing: within a group, a leaf that still arrives leaf_margin early takes delay
+# in front of its buffer, or at its registers where a clock gate drives them directly
+foreach clock_object [all_clocks] {
+    set clock [get_full_name $clock_object]
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set leaves {}
+        set all {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+            set time [expr {1e12 * [dict get $corners slow]}]
+            lappend all $time
+            dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [list $pin $time]
+        }
+        set all [lsort -real $all]
+        set target [lindex $all [expr {int($balance_percentile * [llength $all] / 100)}]]
+        set added 0
+        dict for {leaf members} $leaves {
+            set times {}
+            set pins {}
+            foreach member $members {
+                lappend pins [lindex $member 0]
+                lappend times [lindex $member 1]
+            }
+            if {[mean $times] > $target - $leaf_margin} continue
+            set count [expr {int(($target - [mean $times]) / $delay_step)}]
+            set driver [driver_of $leaf]
+            if {[is_buffer $driver] && [llength [$leaf getITerms]] == [llength $pins] + 1} {
+                set pins [list [sta_pin [clock_input $driver]]]
+            }
+            delay_pins $pins $count
+            incr added $count
+        }
+        puts [format "balance: %s leaves, round %d, target %.1f ps, %d delay buffers" $clock [expr {$round + 1}] $target $added]
         if {!$added} break
         estimate_parasitics -placement
     }
@@ -289,7 +370,7 @@ foreach clock_object [all_clocks] {
             set best ""
             set distance 1e12
             dict for {leaf times} $leaves {
-                if {abs([mean $times] - $center) > $port_margin / 2} continue
+                if {abs([mean $times] - $center) > $port_margin} continue
                 set driver [driver_of $leaf]
                 if {$driver eq "" || [balance_point [lindex [$leaf getITerms] end]] ne $point} continue
                 lassign [$driver getLocation] leaf_x leaf_y
@@ -309,10 +390,9 @@ foreach clock_object [all_clocks] {
 }
 estimate_parasitics -placement
 
-# each SRAM takes a buffer of its own beside the register leaf that stands nearest its
-# clock pin; the buffer and its long wire take about as long as a leaf and more, so the
-# buffer climbs the tree, staying beside its driver so that the long wire stays its own,
-# while the SRAM arrives late, and takes delay while it arrives early
+# the tree builder clocks the SRAMs from a macro tree of their own, which arrives early
+# against the registers, so each SRAM takes delay buffers beside its clock pin until it
+# comes within port_margin of the registers' mean
 proc sram_arrival {pin} {
     sta::worst_slack_cmd max
     set vertex [lindex [[sta_pin $pin] vertices] 0]
@@ -320,89 +400,37 @@ proc sram_arrival {pin} {
     return [expr {1e12 * [dict get [lindex [dict values $arrival] 0] slow]}]
 }
 
-proc register_leaves {net} {
-    set leaves {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            set loads 1
-        } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
-            set leaves [concat $leaves [register_leaves [output_net $inst]]]
-        }
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins [$inst findITerm clk]
     }
-    if {$loads} {
-        lappend leaves $net
-    }
-    return $leaves
 }
-
-set sram_buffers {}
-set index 0
-foreach entry $sram_clocks {
-    lassign $entry pin net
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set distance 1e12
-    foreach leaf [register_leaves $net] {
-        set driver [driver_of $leaf]
-        lassign [$driver getLocation] leaf_x leaf_y
-        set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$far < $distance} {
-            set distance $far
-            set best $driver
-        }
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    set sram_net [odb::dbNet_create $block sram_clock_$index]
-    $sram_net setSigType CLOCK
-    place_at $buffer {*}[$best getLocation]
-    [$buffer findITerm A] connect [[clock_input $best] getNet]
-    [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    lappend sram_buffers [list $buffer $pin]
-    incr index
-}
-estimate_parasitics -placement
 
 set all {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     lappend all [expr {1e12 * [dict get $corners slow]}]
 }
 set center [mean $all]
-# reconnections come before delays in each round, since the resizer needs the estimate
-# of every net that odb has changed
 for {set round 0} {$round < $sram_rounds} {incr round} {
-    set late {}
-    set early {}
-    foreach entry $sram_buffers {
-        lassign $entry buffer pin
+    set added 0
+    foreach pin $sram_pins {
         set arrival [sram_arrival $pin]
-        set input [$buffer findITerm A]
-        set source [driver_of [$input getNet]]
-        if {$arrival > $center + $port_margin && $source ne "" && [is_buffer $source]} {
-            lappend late [list $input $source]
-        } elseif {$arrival < $center - $port_margin} {
-            lappend early [list $input [expr {int(($center - $arrival) / $delay_step)}]]
+        if {$arrival >= $center - $port_margin} continue
+        lassign [$pin getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set count [expr {max(1, int(($center - $arrival) / $delay_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects [sta_pin $pin]] \
+                -load_pins [sta_pin $pin] -buffer_name sram_clock_delay -net_name sram_clock_delayed \
+                -location $location
         }
+        incr added $count
     }
-    if {![llength $late] && ![llength $early]} break
-    foreach entry $late {
-        lassign $entry input source
-        $input disconnect
-        $input connect [[clock_input $source] getNet]
-        place_at [$input getInst] {*}[$source getLocation]
-    }
-    estimate_parasitics -placement
-    foreach entry $early {
-        lassign $entry input count
-        delay_pins [list [sta_pin $input]] $count
-    }
+    if {!$added} break
     estimate_parasitics -placement
 }
-foreach entry $sram_buffers {
-    lassign $entry buffer pin
+foreach pin $sram_pins {
     puts [format "clock: %s at %.1f ps, registers at %.1f ps" [[$pin getInst] getName] [sram_arrival $pin] $center]
 }
 
@@ -410,7 +438,7 @@ report_clock_skew -setup > $reports/5_cts_skew_before_repair.rpt
 report_cts -out_file $reports/5_cts_tree.rpt
 
 # the long FP32 adder stages can miss setup by a few tens of ps while the next stage has
-# hundreds to spare, so registers that miss at D and keep skew_keep ps at QN get their
+# hundreds to spare, so registers away from the ports that miss at D and keep skew_keep ps at QN get their
 # clock one buffer later in each round; hold repair then pays for the shift
 set delayed 0
 for {set round 0} {$round < $skew_rounds} {incr round} {
@@ -423,6 +451,8 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     foreach pin $ends {
         if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} continue
         set inst [get_full_name [$pin instance]]
+        # registers on port paths stay at the mean arrival that their budgets count from
+        if {[dict exists $port_registers $inst]} continue
         set output [get_pins -quiet $inst/QN]
         if {$output eq "" || [get_property $output slack_max] < $skew_keep} continue
         set clock_pin [get_pins $inst/CLK]
@@ -441,7 +471,12 @@ write_db $build/5_1_cts_tree.odb
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+
+# in shift, scan_mode bypasses the reset synchronizers and the tester drives the resets
+# into the registers with a hold check, so hold repair sees both sides of the bypass
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_mode]
 
 detailed_placement
 check_placement -verbose

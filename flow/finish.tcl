@@ -3,14 +3,20 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 set top $::env(DESIGN_TOP)
 
-# fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill, in every flavour, since each gap takes the fill of its neighbours' implant
+set fill_cells {}
+foreach vt $vt_list {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # stream out
 set klayout_template $platform_dir/KLayout/asap7.lyt
-set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+set cell_gds {}
+foreach vt $vt_list {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # plain fill, since decap cells placed after routing can break spacing to the wires
 filler_placement $fill_cells

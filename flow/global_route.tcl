@@ -43,7 +43,10 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# both sides of the reset bypass, as in the tree
+unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt

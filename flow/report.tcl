@@ -37,10 +37,6 @@ read_sdc constraints/ledger_mlpb_$mode.sdc
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
-    # freed, scan_en also opens paths from the bypassed resets to the other domain's
-    # in-reset synchronizer, which the mode itself never times
-    set_false_path -from [get_ports rst_n] -to [get_clocks ring_clk]
-    set_false_path -from [get_ports ring_rst_n] -to [get_clocks clk]
 }
 if {$parasitics eq "global routes"} {
     estimate_parasitics -global_routing

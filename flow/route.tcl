@@ -15,6 +15,7 @@ if {![grt::have_routes]} {
 }
 
 detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+write_db $build/6_route.odb
 set violations [drt::detailed_route_num_drvs]
 
 # the kit's LEF gives no antenna rules, so this finds nothing while it holds

@@ -114,3 +114,27 @@ command = "make power-ratio"
 says = "POWER FAIL idle"
 needs = ["build/flow/6_final.v", "build/views/ledger_mlpb_TT.spef"]
 release = true
+
+# a scan chain cut after its 400th flop fails the flush
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/scan/bad_netlist.py build/flow/6_final.v build/flow/6_final.v cut"
+command = "make scan-flush"
+says = "SCAN FAIL chain 3"
+needs = ["build/flow/6_final.v", "build/flow/scan_chains.txt"]
+
+# op_link_up's flop without its data input is unknown in and after reset
+[[fault]]
+name = "link_up_unknown_netlist"
+build = "python3 tests/xcheck/bad_netlist.py build/flow/6_final.v build/flow/6_final.v"
+command = "make xcheck-netlist"
+says = "XCHECK FAIL"
+needs = ["build/flow/6_final.v"]
+
+# a core sized too small and a crowded east band fail the floorplan check
+[[fault]]
+name = "floorplan_crowded"
+build = "env CHECK_ODB=build/flow/6_final.odb BAD_ODB=build/flow/6_final.odb openroad -exit -no_init tests/cases/floorplan_bad.tcl"
+command = "make floorplan-final"
+says = "FAIL  density east band"
+needs = ["build/flow/6_final.odb", "build/flow/1_synth.v"]
