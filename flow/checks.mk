@@ -14,11 +14,12 @@ SCAN_BAD ?= $(BAD_BUILD)/scan
 
 .PHONY: signoff own-checks scan-flush xcheck-netlist floorplan-final slvt-share power-ratio
 
-# the command's verdict and every own check, each run whatever the others gave
+# the command's verdict and every own check, each run whatever the others gave;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: finish views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/ledger_mlpb 2>&1 | tee $(SIGNOFF_OUT)/ledger_mlpb.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ledger_mlpb 2>&1 | tee $(SIGNOFF_OUT)/ledger_mlpb.log || status=1; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/ledger_mlpb.log | tail -1 | cut -d' ' -f2); \
 	case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
 	OWN_LOGS=$(OWN_LOGS) scripts/own_checks.sh || status=1; \
