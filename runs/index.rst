@@ -34,3 +34,32 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - -
      - -
      - 9,148
+   * - :doc:`clock_tree`, SRAMs on leaves
+     - 99558f3, trial script not kept
+     - global route
+     - -0.3
+     - -0.3
+     - +4.6
+     - 0
+     - -
+     - 10,856
+   * - :doc:`clock_tree`, SRAMs on the macro tree
+     - 3e3d3f0
+     - global route
+     - +8.9
+     - 0
+     - +1.7
+     - 0
+     - -
+     - 10,738
+   * - :doc:`routed`
+     - 06431f6
+     - sign-off
+     - +1.9
+     - 0
+     - -7.2
+     - 0
+     - 0
+     - 10,738
+
+runs/signoff.csv holds the main figures of the last complete sign-off run. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds excerpts of that run's timing reports.

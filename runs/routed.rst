@@ -1,0 +1,106 @@
+First routed block
+==================
+
+Commit 06431f6 (RTL freeze at 7ffc462), flow/cts.tcl, flow/global_route.tcl and flow/route.tcl with seven to eight threads from the placed database of the M7-strap grid, then flow/finish.tcl (fill in all three flavours, stream-out through KLayout) and `make signoff`. The clock tree is the second trial of :doc:`clock_tree`.
+
+.. image:: routed.png
+   :width: 800
+
+The picture shows cells and signal wiring without the supply grid and fill. The lanes fill the south half, the weight pairs stand in the north corners and the pre-activation, table and gradient macros in the north strip, with M6 wiring over them.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Func setup at SS (ps)
+     - Hold, worst corner (ps)
+     - Notes
+   * - Placement
+     - 57,417
+     - +25.2 (ideal clocks)
+     - +0.3
+     - 53.1% utilization at floorplan
+   * - Clock tree
+     - 72,039
+     - -15.6
+     - -17.0
+     - 8,938 hold buffers, clock-pin slew 40.8 ps
+   * - Global route
+     - 74,013
+     - +8.9
+     - +1.7
+     - no overflow, 1,961 hold buffers more
+   * - Detailed route
+     - 74,013
+     - +1.9
+     - -7.2
+     - sign-off figures, extracted wires
+
+Global routing used 19.8% of the derated tracks, 37.2% on M2 and 0.34% on M7, with no overflow on any layer. Detailed routing took 71 minutes (8 hours of CPU, 24.6 GB at its peak) through four passes::
+
+    [INFO DRT-0199]   Number of violations = 19140.
+    [INFO DRT-0199]   Number of violations = 2073.
+    [INFO DRT-0199]   Number of violations = 1203.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed block has 395,345 um of wire and 691,106 vias, none on M8 or M9, and the kit's LEF gives no antenna rules, so check_antennas finds nothing.
+
+Sign-off
+--------
+
+`make signoff` on this database: every check passes except two that stand in signoff/pending.
+
+* Hold misses at every corner by at most 7.2 ps, on 51 endpoints at FF and two at SS and TT. They are scan paths into SI pins and one input port (scan_in[13]). Hold was repaired at global route with a 5 ps margin, and the extracted wires used it up.
+* Two registers on the chain-14 scan ports sit outside 50 ps of the clk mean: the chain head u_down_buffer.u_bank0.read_pending_reg at +104 ps (SS), on a leaf buffer that was moved to its registers and so has a long input wire, and the chain tail u_down_buffer.read_pointer[6]_reg at -99 ps. The other 426 registers on port paths are within the limit.
+
+Setup is met in both modes at all three corners (func +1.9 ps at SS, +121 ps at TT, +181 ps at FF). Static IR drop is 0.87% (6.1 mV), the clock-pin slew at TT is at most 38.8 ps, the judged DRC rules show no marker in 65 windows, and the traced connectivity matches the database. Power and IR drop rest on the typical-only SRAM views and on the macro power that the specification gives, so they are estimates.
+
+Worst paths, from the sign-off timing reports (the full paths are in runs/worst_paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Slack (ps)
+     - Path
+   * - func, SS
+     - setup
+     - +1.9
+     - psr_rsp_valid to u_psum.response_valid_pin_reg
+   * - func, TT
+     - setup
+     - +121.1
+     - psr_rsp_valid to u_psum.response_valid_pin_reg
+   * - func, FF
+     - setup
+     - +181.2
+     - psr_rsp_valid to u_psum.response_valid_pin_reg
+   * - shift, SS
+     - setup
+     - +821.1
+     - u_ring_core.status_payload[5]_reg to u_ring.published[5]_reg
+   * - func, SS
+     - hold
+     - -4.7
+     - scan_in[13] to u_ingress.gen_stream[1].u_fifo.gen_entry[1].value[23]_reg/SI
+   * - func, TT
+     - hold
+     - -5.9
+     - u_preact_buffer.u_sram.read_pending_reg to u_ingress.stream_data[450]_reg/SI
+   * - func, FF
+     - hold
+     - -7.2
+     - u_preact_buffer.u_sram.read_pending_reg to u_ingress.stream_data[450]_reg/SI
+
+Shift mode has the same hold paths as func. The worst func setup path is the partial-sum response valid, whose 650 ps input budget meets eight hold buffers (BUFx2) that hold repair put behind the port buffer against its zero minimum input delay, so setup and hold at that port now pull against each other.
+
+ECO attempt
+-----------
+
+A scripted ECO on the routed database (extraction, hold repair with an 8 ps margin at both corners, new cells placed with the rest locked, wires removed on the 3,885 nets of the 1,947 new or resized cells, incremental global route and detailed route) inserted 898 hold buffers. The detailed router then laid every net again and stood at 685,140 violations at 30% of its first pass, so it was stopped and the stage is not part of the flow. The next attempt is a larger hold margin at global route, so that the routed block needs no repair.

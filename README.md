@@ -1,46 +1,62 @@
 # Ledger-MLPB
 
-Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens it reduces the output gradient against the down weights, recomputes the SiLU derivative from the saved pre-activations, and adds the gate and up terms to the FP32 partial input gradients held in the neighbouring scratchpad slice, bit-exact to a fixed numeric contract. It is one flat block, `ledger_mlpb`, on ASAP7 at 1.0 GHz, with three lanes, about 59,000 standard cells and seven SRAM macros, closed with fine-grained clock gating and operand isolation.
+Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens it reduces the output gradient against the down weights, recomputes the SiLU derivative from the saved pre-activations, and adds the gate and up terms to the FP32 partial input gradients held in the neighbouring scratchpad slice, bit-exact to a fixed numeric contract. It is one flat block, `ledger_mlpb`, on ASAP7 at 1.0 GHz, with three lanes, about 59,000 standard cells after synthesis and seven SRAM macros, closed with fine-grained clock gating and operand isolation.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/routed.png)
 
-The design is **not signed off**: it is placed but not yet routed. The layout figures below come from the placed database of commit ac4350e (the power, SLVT and scan figures were measured on it with the scripts of commit 5ae3989), and the testbench, coverage and mutant figures from commit e445d4c (the RTL is unchanged since commit 4a6546c); what is open is listed under Status.
+The design is **not signed off**. It is routed and streamed to GDS, and the complete sign-off run in both modes at every corner ends SIGNOFF OPEN: 27 checks pass, and hold (at most 7.2 ps short) and the clock arrival of two scan-port registers stand in signoff/pending. The layout and sign-off figures below come from `make signoff` on commit 06431f6 (runs/routed.rst), the testbench, coverage and mutant figures from the same run, and the RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, SS with 5% OCV | 1.0 GHz | WNS +25.2 ps after placement, ideal clocks | runs/placement.rst |
-| Scan shift clock | 100 MHz | WNS +488.0 ps after placement | runs/placement.rst |
-| Hold at SS | no violation | +0.3 ps after placement, ideal clocks; FF not yet timed | runs/placement.rst |
+| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | setup met: +1.9 ps at SS, +121.1 ps at TT, +181.2 ps at FF | runs/routed.rst |
+| Scan shift clock | 100 MHz | setup met: +821.1 ps at SS | runs/routed.rst |
+| Hold | no violation at any corner | **missed**: -4.7 ps at SS, -5.9 ps at TT, -7.2 ps at FF (51 endpoints) | runs/routed.rst |
+| Port registers | within 50 ps of the clk mean | **missed** by two registers of scan chain 14: 103.8 ps at SS | runs/routed.rst |
+| Clock-pin slew | at most 60 ps at TT | 38.8 ps | runs/routed.rst |
 | Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | runs/function.rst |
-| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass | runs/function.rst |
-| Cells | about 48,000 planned, at most 144,000 | 59,359 after synthesis | runs/synthesis.rst |
-| Outline | rectangle 2:1, 53% utilization | core 239.76 x 119.88 um, 52.9% | runs/placement.rst |
-| Region density | at most 65% | 47.9% worst | runs/placement.rst |
-| SLVT share | at most 28% of cells | 17.79% after placement | scripts/slvt_share.tcl |
-| Static IR drop | at most 2% per rail | not yet run | |
-| Idle power | at most 15% of full load | 7.2% on the placed netlist, estimated parasitics (estimate) | scripts/power_ratio.sh |
-| Half-load power | at most 60% of full load | 54.6% on the placed netlist, estimated parasitics (estimate) | scripts/power_ratio.sh |
-| Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 chains flush on the placed netlist | scripts/scan_flush.sh |
+| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass on the RTL and on the synthesized and final netlists | runs/function.rst |
+| Reset without unknowns | no control output unknown after reset | 0 of 450 samples on the final netlist, four-state Icarus | scripts/xcheck_reset.sh |
+| Cells | about 48,000 planned, at most 96,000 | 59,443 after synthesis, 74,013 routed | runs/routed.rst |
+| Outline | rectangle 2:1 from 53% utilization | die 241.92 x 122.04 um, core 239.76 x 119.88 um, 53.1% at floorplan | doc/specification.rst |
+| Region density | at most 65% | 57.9% worst (north strip), 61.8% utilization routed | scripts/check_floorplan.tcl |
+| Static IR drop | at most 2% per rail | 0.87% (estimate: macro power from the specification) | runs/routed.rst |
+| DRC and connectivity | no marker, every pin on its net | no judged marker in 65 windows; connectivity matches | runs/routed.rst |
+| SLVT share | at most 28% of cells | 13.29% | scripts/slvt_share.tcl |
+| Idle power | at most 15% of full load | see own checks below | scripts/power_ratio.sh |
+| Half-load power | at most 60% of full load | see own checks below | scripts/power_ratio.sh |
+| Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 of 16 flush on the final netlist at the shift period | scripts/scan_flush.sh |
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors that reach no output | runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20, with 4 survivors that reach no output | runs/function.rst |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow through detailed placement with its floorplan and scan checks.
+RTL freeze is declared at commit 7ffc462. From there the outline in doc/specification.rst is fixed, and later RTL changes need a reason from a report, a review or a failing test. Coverage is part of `make ci`.
 
-Open: clock trees, routing, GDS and the hand-off views, the complete sign-off run, the scan flush, power-ratio and SLVT scripts on the final netlist, and RTL freeze. Every check that needs the routed database stands in signoff/pending with its reason. Known weaknesses are listed in runs/function.rst: four mutants survive because no output shows them, three RTL assertions fire before reset when a simulation starts from random state, and the numeric case has a single pass.
+Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, global and detailed routing, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks.
+
+Open, each in signoff/pending with its figure:
+
+- Hold misses by up to 7.2 ps on scan paths into SI pins and on scan_in[13]. Hold is repaired at global route with a 5 ps margin, which the extracted wires used up. A scripted ECO on the routed block rerouted every net and was stopped (runs/routed.rst).
+- The head and tail registers of scan chain 14 arrive 104 ps late and 99 ps early against the clk mean, where 50 ps is allowed.
+- The own checks' figures below, where they miss.
+
+Known weaknesses are listed in runs/function.rst: four mutants survive because no output shows them, three RTL assertions (in ledger_lane and ledger_mlpb) still fire before reset when a simulation starts from random state, and the numeric case has a single pass. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates.
 
 ## Use
 
 The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
 
-    make ci            # the test command: model tests, four-state check, signoff's function group, flow through global placement, early sign-off
-    make place         # synthesis, floorplan, power grid, placement
-    make model-test    # reference model tests
-    make function      # signoff run --only lock,design,bench,coverage,mutants
-    make own-checks    # scan flush, SLVT share and power ratios on the final netlist (SCAN_NETLIST, SLVT_ODB, POWER_NETLIST, POWER_PARASITICS override the inputs)
+    make ci              # the test command: model tests, four-state check, signoff's function group, flow through global placement, early sign-off
+    make place           # synthesis, floorplan, power grid, placement
+    make finish          # clock trees, global and detailed routing, fill and GDS
+    make views           # Liberty, LEF, SPEF, netlist and SDC for the level above, in build/views
+    make signoff         # everything to GDS and views, then signoff run and every own check
+    make own-checks      # the own checks alone, on build/flow
+    make own-checks-bad  # each own check on its bad input, which it must fail
+    make model-test      # reference model tests
+    make function        # signoff run --only lock,design,bench,coverage,mutants
 
-`build/` holds every build output and is not committed.
+The own checks take their inputs from the build folder, and SCAN_NETLIST, XCHECK_NETLIST, FLOORPLAN_ODB, FLOORPLAN_SYNTH, SLVT_ODB, POWER_NETLIST and POWER_PARASITICS override them. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv. A stage runs again when the content of its inputs changes. THREADS sets the thread count (6 by default), and results repeat exactly only at the same count. `build/` holds every build output and is not committed.
 
 ## Layout
 
@@ -49,10 +65,10 @@ The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Ic
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the macros' behavioural models |
 | model/ | the bit-exact reference model and the test-case generator |
-| tests/ | model tests, generated cases, the four-state check, fault patches |
+| tests/ | model tests, generated cases, the four-state check, bad inputs and fault patches |
 | constraints/ | SDC for func and shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, integration notes, design review |
-| runs/ | the run table and records |
+| runs/ | the run table, run records, the layout pictures and the last sign-off figures |
