@@ -8,7 +8,7 @@ view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb flow/views.tcl con
 
 # back-end stages
 
-.PHONY: cts global-route route finish views flow
+.PHONY: cts global-route route eco finish views flow
 cts: place
 	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/cts.tcl)
 
@@ -18,8 +18,12 @@ global-route: cts
 route: global-route
 	$(call stage,route,$(FLOW_BUILD)/6_1_global_route.odb flow/route.tcl flow/corners.tcl,placement,$(openroad) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,$(FLOW_BUILD)/6_route.odb flow/finish.tcl,placement,PYTHON=$(PYTHON) $(openroad) flow/finish.tcl)
+# hold repair on the routed block by threshold swaps, which move no wire
+eco: route
+	$(call stage,eco,$(FLOW_BUILD)/6_route.odb flow/eco.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(FLOW_BUILD)/6_eco.odb flow/finish.tcl,placement,PYTHON=$(PYTHON) $(openroad) flow/finish.tcl)
 	$(call stage,final_image,$(FLOW_BUILD)/6_final.odb flow/final_image.tcl,placement,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/final_image.tcl)
 
 views: finish

@@ -16,7 +16,7 @@ foreach vt $vt_list {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # plain fill, since decap cells placed after routing can break spacing to the wires
 filler_placement $fill_cells

@@ -1,0 +1,126 @@
+source flow/settings.tcl
+source $platform_dir/liberty_suppressions.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set top $::env(DESIGN_TOP)
+
+# hold repair on the routed block by threshold swaps, which keep every cell's outline
+# and pins, so no wire moves; a swap slows one cell by a few ps
+set hold_margin 1.0
+set setup_guard 25.0
+set swap_rounds 6
+set rcx_rules $platform_dir/rcx_patterns.rules
+set slower {SL L L R}
+
+# all three corners, since the hold misses differ between them
+suppress_message STA 1140
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
+    foreach lib $lib_ss {
+        read_liberty -corner $corner [string map [list _SS_ _${tag}_] $lib]
+    }
+    foreach lib $macro_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${top}_func.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_route.spef
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/6_route.spef
+}
+
+foreach corner {slow typical fast} {
+    puts [format "eco: before, %s setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -digits 1 > $reports/6_eco_before_setup.rpt
+
+proc slower_master {inst} {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master all stem vt]} {
+        return ""
+    }
+    if {![dict exists $::slower $vt]} {
+        return ""
+    }
+    set next [dict get $::slower $vt]
+    set cell [get_lib_cells -quiet */$stem$next]
+    if {$cell eq ""} {
+        return ""
+    }
+    return [lindex $cell 0]
+}
+
+proc setup_room {inst} {
+    set room 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $room} {
+            set room $slack
+        }
+    }
+    return $room
+}
+
+# cells on each failing path, from its launching register to the cell before the
+# endpoint, take the next slower threshold while their outputs keep setup_guard ps
+set swapped {}
+for {set round 0} {$round < $swap_rounds} {incr round} {
+    set ends {}
+    foreach corner {fast typical slow} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+                -endpoint_path_count 1 -slack_max [expr {$hold_margin}]] {
+            set cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set inst [$pin instance]
+                if {$inst eq "NULL" || [$pin is_top_level_port]} continue
+                if {[get_property $pin direction] eq "output"} {
+                    lappend cells [get_full_name $inst]
+                }
+            }
+            lappend ends $cells
+        }
+    }
+    set count 0
+    foreach cells $ends {
+        foreach name $cells {
+            if {[dict exists $swapped $name]} continue
+            set inst [get_cells $name]
+            set cell [slower_master $inst]
+            if {$cell eq "" || [setup_room $inst] < $setup_guard} continue
+            dict set swapped $name [get_property $inst ref_name]
+            replace_cell $inst $cell
+            incr count
+            break
+        }
+    }
+    puts "eco: round [expr {$round + 1}], [llength $ends] failing paths, $count cells swapped"
+    if {!$count} break
+}
+
+foreach corner {slow typical fast} {
+    puts [format "eco: after, %s setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+report_checks -path_delay max -corner slow -digits 1 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -corner fast -digits 1 > $reports/6_eco_hold.rpt
+
+set file [open $reports/6_eco.txt w]
+puts $file [format "%-24s %10d" "cells swapped" [dict size $swapped]]
+foreach corner {slow typical fast} {
+    puts $file [format "%-24s %10.1f" "setup $corner ps" [worst_slack -max -corner $corner]]
+    puts $file [format "%-24s %10.1f" "hold $corner ps" [worst_slack -min -corner $corner]]
+}
+dict for {name master} $swapped {
+    puts $file "swapped $name $master [get_property [get_cells $name] ref_name]"
+}
+close $file
+
+write_db $build/6_eco.odb
