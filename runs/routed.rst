@@ -100,7 +100,18 @@ Worst paths, from the sign-off timing reports (the full paths are in runs/worst_
 
 Shift mode has the same hold paths as func. The worst func setup path is the partial-sum response valid, whose 650 ps input budget meets eight hold buffers (BUFx2) that hold repair put behind the port buffer against its zero minimum input delay, so setup and hold at that port now pull against each other.
 
-ECO attempt
------------
+ECO
+---
 
-A scripted ECO on the routed database (extraction, hold repair with an 8 ps margin at both corners, new cells placed with the rest locked, wires removed on the 3,885 nets of the 1,947 new or resized cells, incremental global route and detailed route) inserted 898 hold buffers. The detailed router then laid every net again and stood at 685,140 violations at 30% of its first pass, so it was stopped and the stage is not part of the flow. The next attempt is a larger hold margin at global route, so that the routed block needs no repair.
+A first ECO on the routed database (extraction, hold repair with an 8 ps margin at both corners, the new cells placed with the rest locked, wires removed on the 3,885 nets of the 1,947 new or resized cells, incremental global route and detailed route) inserted 898 hold buffers. The detailed router then laid every net again over the wires that were kept and stood at 685,140 violations at 30% of its first pass, so it was stopped and that script was dropped.
+
+flow/eco.tcl now repairs hold without moving a wire. It extracts the routed block, times it at SS, TT and FF, and on each path that misses hold gives one cell, from the launching register towards the endpoint, the next slower threshold (SLVT to LVT, LVT to RVT), where the cell's outputs keep 25 ps of setup. The flavours share outline and pins, so the routing stands. From the log of the run on this block::
+
+    eco: before, slow setup -0.4 ps, hold -4.0 ps
+    eco: before, typical setup 115.2 ps, hold -5.9 ps
+    eco: before, fast setup 176.0 ps, hold -7.2 ps
+    eco: round 1, 91 failing paths, 86 cells swapped
+    eco: round 2, 18 failing paths, 3 cells swapped
+    eco: round 3, 15 failing paths, 0 cells swapped
+
+It swapped 61 scan flops and 28 buffers to RVT. The paths left are op_data inputs whose hold buffers are RVT already, so they need one more buffer each, which means a new detailed route.
