@@ -23,7 +23,7 @@ eco: route
 	$(call stage,eco,$(FLOW_BUILD)/6_route.odb flow/eco.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/eco.tcl)
 
 finish: eco
-	$(call stage,finish,$(FLOW_BUILD)/6_eco.odb flow/finish.tcl,placement,PYTHON=$(PYTHON) $(openroad) flow/finish.tcl)
+	$(call stage,finish,$(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_eco_swaps.txt flow/finish.tcl,placement,PYTHON=$(PYTHON) $(openroad) flow/finish.tcl)
 	$(call stage,final_image,$(FLOW_BUILD)/6_final.odb flow/final_image.tcl,placement,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/final_image.tcl)
 
 views: finish

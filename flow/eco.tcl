@@ -123,4 +123,11 @@ dict for {name master} $swapped {
 }
 close $file
 
-write_db $build/6_eco.odb
+# the swaps are applied to the routed database in a session of its own, because this one
+# has extracted it, and a database written after extraction lost short M2 wires in the GDS
+set file [open $build/6_eco_swaps.txt w]
+dict for {name master} $swapped {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    puts $file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $file

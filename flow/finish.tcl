@@ -16,7 +16,20 @@ foreach vt $vt_list {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
-read_db $build/6_eco.odb
+read_db $build/6_route.odb
+
+# threshold swaps from the ECO stage
+set block [ord::get_db_block]
+set swaps [open $build/6_eco_swaps.txt]
+while {[gets $swaps line] >= 0} {
+    lassign [split $line " "] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO swap names no instance: $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+close $swaps
 
 # plain fill, since decap cells placed after routing can break spacing to the wires
 filler_placement $fill_cells
