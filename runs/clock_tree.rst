@@ -41,3 +41,6 @@ The second trial leaves the SRAM clock pins on the clock net, so the tree builde
 Global routing had no overflow in either trial (M2 at 38%, M7 at 0.5% of its derated tracks). The second trial meets setup and hold at every corner in both modes at global route, and was taken on to detailed routing.
 
 Left open at this stage: the registers on port paths spread up to 130 ps from the clk mean in the flow's own count, which includes the scan chain heads and tails behind scan_in and scan_out. The largest are the chain-14 head u_down_buffer.u_bank0.read_pending_reg (+130 ps, on a leaf buffer that was moved to its registers and so has a long input wire) and the chain-14 tail u_down_buffer.read_pointer[6]_reg (-100 ps).
+
+A third trial put the gate balancing delay behind each clock gate, on its gated clock, so that the delay cells stop with the gate. Its first two runs stopped with EST-0104 (inconsistent parasitics state) when a port register was moved onto a net that insert_buffer had made, and the third, which moves port registers only onto the tree builder's own leaves, reached global route at -27.8 ps after the tree, +0.2 ps setup and -2.1 ps hold at global route. On the global-route netlist with estimated wires its idle power came to 11.7% of full load and half load to 58.1%, against 14.3% and 59.2% for the second trial with the same method. Its detailed route was stopped to leave memory and time for the routed block of the second trial, so it is the candidate for the idle-power miss (:doc:`routed`).
+

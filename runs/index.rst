@@ -61,5 +61,14 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,738
+   * - :doc:`routed`, threshold-swap ECO
+     - 98573a9
+     - sign-off
+     - +1.6
+     - 0
+     - -0.42
+     - 0
+     - 0
+     - 10,738
 
 runs/signoff.csv holds the main figures of the last complete sign-off run. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds excerpts of that run's timing reports.

@@ -1,7 +1,7 @@
 First routed block
 ==================
 
-Commit 06431f6 (RTL freeze at 7ffc462), flow/cts.tcl, flow/global_route.tcl and flow/route.tcl with seven to eight threads from the placed database of the M7-strap grid, then flow/finish.tcl (fill in all three flavours, stream-out through KLayout) and `make signoff`. The clock tree is the second trial of :doc:`clock_tree`.
+Commit 98573a9 (RTL freeze at 7ffc462): flow/cts.tcl, flow/global_route.tcl and flow/route.tcl with seven to eight threads from the placed database of the M7-strap grid, flow/eco.tcl (threshold swaps for hold), flow/finish.tcl (fill in all three flavours, stream-out through KLayout) and `make signoff`. The clock tree is the second trial of :doc:`clock_tree`. The first sign-off run, on commit 06431f6, judged the same routed block before the ECO.
 
 .. image:: routed.png
    :width: 800
@@ -39,6 +39,11 @@ Stages
      - +1.9
      - -7.2
      - sign-off figures, extracted wires
+   * - Threshold-swap ECO
+     - 74,013
+     - +1.6
+     - -0.42
+     - 89 cells to RVT, sign-off figures
 
 Global routing used 19.8% of the derated tracks, 37.2% on M2 and 0.34% on M7, with no overflow on any layer. Detailed routing took 71 minutes (8 hours of CPU, 24.6 GB at its peak) through four passes::
 
@@ -53,14 +58,36 @@ The routed block has 395,345 um of wire and 691,106 vias, none on M8 or M9, and 
 Sign-off
 --------
 
-`make signoff` on this database: every check passes except two that stand in signoff/pending.
+.. list-table::
+   :header-rows: 1
 
-* Hold misses at every corner by at most 7.2 ps, on 51 endpoints at FF and two at SS and TT. They are scan paths into SI pins and one input port (scan_in[13]). Hold was repaired at global route with a 5 ps margin, and the extracted wires used it up.
+   * - Figure
+     - Before the ECO (06431f6)
+     - After the ECO (98573a9)
+   * - Func setup at SS, TT, FF (ps)
+     - +1.9, +121.1, +181.2
+     - +1.6, +121.1, +181.2
+   * - Hold at SS, TT, FF (ps)
+     - -4.7, -5.9, -7.2
+     - +4.9, +4.1, -0.42
+   * - Hold endpoints missing at FF
+     - 51
+     - 4
+   * - Registers on port paths off the clk mean (ps, SS)
+     - 103.8
+     - 103.8
+   * - Verdict
+     - SIGNOFF OPEN, 27 checks pass
+     - SIGNOFF OPEN, 27 checks pass
+
+Two items stand in signoff/pending after the ECO.
+
+* Hold misses at FF on four endpoints behind op_data inputs, by at most 0.42 ps (op_data[8] to u_ingress.gen_stream[0].u_fifo.push_data[8]_reg/D). Those paths hold only RVT buffers already, so they need one more buffer each and a new detailed route.
 * Two registers on the chain-14 scan ports sit outside 50 ps of the clk mean: the chain head u_down_buffer.u_bank0.read_pending_reg at +104 ps (SS), on a leaf buffer that was moved to its registers and so has a long input wire, and the chain tail u_down_buffer.read_pointer[6]_reg at -99 ps. The other 426 registers on port paths are within the limit.
 
-Setup is met in both modes at all three corners (func +1.9 ps at SS, +121 ps at TT, +181 ps at FF). Static IR drop is 0.87% (6.1 mV), the clock-pin slew at TT is at most 38.8 ps, the judged DRC rules show no marker in 65 windows, and the traced connectivity matches the database. Power and IR drop rest on the typical-only SRAM views and on the macro power that the specification gives, so they are estimates.
+Setup is met in both modes at all three corners. Static IR drop is 0.87% (6.1 mV), the clock-pin slew at TT is at most 38.8 ps, the judged DRC rules show no marker in 65 windows, and the traced connectivity matches the database. Power and IR drop rest on the typical-only SRAM views and on the macro power that the specification gives, so they are estimates.
 
-Worst paths, from the sign-off timing reports (the full paths are in runs/worst_paths.txt):
+Worst paths before the ECO, from the sign-off timing reports of 06431f6 (the full paths are in runs/worst_paths.txt):
 
 .. list-table::
    :header-rows: 1
@@ -114,4 +141,4 @@ flow/eco.tcl now repairs hold without moving a wire. It extracts the routed bloc
     eco: round 2, 18 failing paths, 3 cells swapped
     eco: round 3, 15 failing paths, 0 cells swapped
 
-It swapped 61 scan flops and 28 buffers to RVT. The paths left are op_data inputs whose hold buffers are RVT already, so they need one more buffer each, which means a new detailed route.
+It swapped 61 scan flops and 28 buffers to RVT. The script's closing worst-slack query read -1011.6 ps of setup at SS after the swaps, while report_checks in the same session read -0.4 ps and sign-off +1.6 ps, so the script's own closing figures are not relied on. A database that was written in the session that extracted the block lost the router's short M2 patches (13 shapes missing from the GDS, 23,708 M2 minimum-area faults at sign-off), so the ECO stage writes only its swap list, and finish applies it to the routed database. The paths left are op_data inputs whose hold buffers are RVT already, so they need one more buffer each, which means a new detailed route.

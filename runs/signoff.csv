@@ -7,11 +7,11 @@ ledger_mlpb,core_area_um2,28742.4
 ledger_mlpb,die_area_um2,29523.9
 ledger_mlpb,excepted_endpoints,338
 ledger_mlpb,exceptions,16
-ledger_mlpb,hold_slack_ns,-0.007176
+ledger_mlpb,hold_slack_ns,-0.000424
 ledger_mlpb,max_delays_ns,7
 ledger_mlpb,period_ns,1
-ledger_mlpb,power_mw,59.1788
-ledger_mlpb,setup_slack_ns,0.0019
+ledger_mlpb,power_mw,59.1767
+ledger_mlpb,setup_slack_ns,0.001631
 ledger_mlpb,synth_cells,59443
 ledger_mlpb,timed_endpoints,55282
 ledger_mlpb,wire_length_um,395346

@@ -4,13 +4,13 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed and streamed to GDS, and the complete sign-off run in both modes at every corner ends SIGNOFF OPEN: 27 checks pass, and hold (at most 7.2 ps short) and the clock arrival of two scan-port registers stand in signoff/pending. The layout and sign-off figures below come from `make signoff` on commit 06431f6 (runs/routed.rst), the testbench, coverage and mutant figures from the same run, and the RTL is frozen at commit 7ffc462.
+The design is **not signed off**. It is routed and streamed to GDS, and the complete sign-off run in both modes at every corner ends SIGNOFF OPEN: hold at FF on four op_data input paths (at most 0.42 ps short) and the clock arrival of two scan-port registers stand in signoff/pending with every other check passing, and of the own checks the idle power ratio misses by 0.2 points. The layout and sign-off figures below come from the sign-off run on commit 98573a9 (runs/routed.rst, runs/signoff.csv), with the testbench, coverage and mutant figures of the same run. The scan flush, four-state, floorplan and SLVT checks were run again on that build; the power ratios come from `make signoff` on commit b73b49e, whose final netlist is the same file (equal SHA-256) and whose placement and parasitics differ only by the router's short M2 patches. The power and IR figures rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | setup met: +1.9 ps at SS, +121.1 ps at TT, +181.2 ps at FF | runs/routed.rst |
+| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | setup met: +1.6 ps at SS, +121.1 ps at TT, +181.2 ps at FF | runs/routed.rst |
 | Scan shift clock | 100 MHz | setup met: +821.1 ps at SS | runs/routed.rst |
-| Hold | no violation at any corner | **missed**: -4.7 ps at SS, -5.9 ps at TT, -7.2 ps at FF (51 endpoints) | runs/routed.rst |
+| Hold | no violation at any corner | met at SS and TT; **missed** at FF by 0.42 ps on 4 endpoints | runs/routed.rst |
 | Port registers | within 50 ps of the clk mean | **missed** by two registers of scan chain 14: 103.8 ps at SS | runs/routed.rst |
 | Clock-pin slew | at most 60 ps at TT | 38.8 ps | runs/routed.rst |
 | Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | runs/function.rst |
@@ -22,8 +22,8 @@ The design is **not signed off**. It is routed and streamed to GDS, and the comp
 | Static IR drop | at most 2% per rail | 0.87% (estimate: macro power from the specification) | runs/routed.rst |
 | DRC and connectivity | no marker, every pin on its net | no judged marker in 65 windows; connectivity matches | runs/routed.rst |
 | SLVT share | at most 28% of cells | 13.29% | scripts/slvt_share.tcl |
-| Idle power | at most 15% of full load | see own checks below | scripts/power_ratio.sh |
-| Half-load power | at most 60% of full load | see own checks below | scripts/power_ratio.sh |
+| Idle power | at most 15% of full load | **missed**: 15.2% (3.489 of 22.904 mW in standard cells, estimate) | scripts/power_ratio.sh |
+| Half-load power | at most 60% of full load | 59.9% (13.716 mW, estimate) | scripts/power_ratio.sh |
 | Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 of 16 flush on the final netlist at the shift period | scripts/scan_flush.sh |
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20, with 4 survivors that reach no output | runs/function.rst |
@@ -36,9 +36,9 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 Open, each in signoff/pending with its figure:
 
-- Hold misses by up to 7.2 ps on scan paths into SI pins and on scan_in[13]. Hold is repaired at global route with a 5 ps margin, which the extracted wires used up. A scripted ECO on the routed block rerouted every net and was stopped (runs/routed.rst).
+- Hold misses at FF by up to 0.42 ps on four endpoints behind op_data inputs. The threshold-swap ECO cleared the other 51 misses of the routed block, and these paths already hold only RVT buffers, so the next fix needs one more buffer each and a new detailed route (runs/routed.rst).
 - The head and tail registers of scan chain 14 arrive 104 ps late and 99 ps early against the clk mean, where 50 ps is allowed.
-- The own checks' figures below, where they miss.
+- Idle power is 15.2% of full load against 15%. Most of the idle power is clock, much of it in the balancing delay cells ahead of the clock gates; a clock-tree trial that puts them behind the gates came to 11.7% at global route with estimated wires (runs/clock_tree.rst).
 
 Known weaknesses are listed in runs/function.rst: four mutants survive because no output shows them, three RTL assertions (in ledger_lane and ledger_mlpb) still fire before reset when a simulation starts from random state, and the numeric case has a single pass. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates.
 
@@ -48,7 +48,7 @@ The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Ic
 
     make ci              # the test command: model tests, four-state check, signoff's function group, flow through global placement, early sign-off
     make place           # synthesis, floorplan, power grid, placement
-    make finish          # clock trees, global and detailed routing, fill and GDS
+    make finish          # clock trees, global and detailed routing, hold ECO, fill and GDS
     make views           # Liberty, LEF, SPEF, netlist and SDC for the level above, in build/views
     make signoff         # everything to GDS and views, then signoff run and every own check
     make own-checks      # the own checks alone, on build/flow
