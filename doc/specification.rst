@@ -323,29 +323,36 @@ The weight macros (16.72 x 84 um, all pins on one edge on M4) take 70% of the co
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 20 40 20 20
 
    * - Region
      - Contents
-     - Density after placement
+     - Density after placement (ac4350e)
+     - Density routed (98573a9)
    * - West band
      - Reset synchronizers, scan, spill of lane 0
      - 47.1%
+     - 57.4%
    * - Down weights
      - Channel of the down-weight pair
      - 39.2%
+     - 41.9%
    * - Lanes
      - Three lanes and the partial-sum strip
      - 47.6%
+     - 55.5%
    * - North strip
      - Sequencer, derivative unit, ingress, buffer control
      - 47.9%
+     - 57.9%
    * - Gate/up weights
      - Channel of the gate/up pair
      - 41.4%
+     - 44.5%
    * - East band
      - Ring node beside the ring pins
      - 41.5%
+     - 44.3%
 
 No region may start above 65%. Pins are placed by interface: the operand port and the clock and reset in the middle of the north edge, the partial-sum ports on the south edge with each lane's 32 bits under that lane and the control and address pins between the lane slices, the ring on the east edge and scan on the west edge, all on M4 and M5.
 
