@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_width"
 max = 25.0
+
+# outline fixed at RTL freeze: die 241.92 x 122.04 um (core 239.76 x 119.88 um at 2:1, 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 29523.0
+max = 29525.0
