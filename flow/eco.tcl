@@ -34,9 +34,21 @@ foreach corner {slow typical fast} {
     read_spef -corner $corner $build/6_route.spef
 }
 
+# the worst path of each corner, as report_checks finds it; after replace_cell, worst_slack
+# read -1011.6 ps at SS where every path read -0.4. With the three corners in one session,
+# the input budgets count from one reference register for all of them, so these figures
+# can differ from the sign-off run's, which loads one corner at a time, by a few ps
+proc worst_path_slack {side corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 foreach corner {slow typical fast} {
     puts [format "eco: before, %s setup %.1f ps, hold %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+        [worst_path_slack max $corner] [worst_path_slack min $corner]]
 }
 report_checks -path_delay max -corner slow -digits 1 > $reports/6_eco_before_setup.rpt
 
@@ -49,11 +61,12 @@ proc slower_master {inst} {
         return ""
     }
     set next [dict get $::slower $vt]
-    set cell [get_lib_cells -quiet */$stem$next]
-    if {$cell eq ""} {
+    # from the slow corner's libraries, which the netlist is linked to
+    set cell [get_lib_cells -quiet *_SS_*/$stem$next]
+    if {[llength $cell] != 1} {
         return ""
     }
-    return [lindex $cell 0]
+    return $cell
 }
 
 proc setup_room {inst} {
@@ -106,7 +119,7 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 
 foreach corner {slow typical fast} {
     puts [format "eco: after, %s setup %.1f ps, hold %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+        [worst_path_slack max $corner] [worst_path_slack min $corner]]
 }
 
 report_checks -path_delay max -corner slow -digits 1 > $reports/6_eco_setup.rpt
@@ -115,8 +128,8 @@ report_checks -path_delay min -corner fast -digits 1 > $reports/6_eco_hold.rpt
 set file [open $reports/6_eco.txt w]
 puts $file [format "%-24s %10d" "cells swapped" [dict size $swapped]]
 foreach corner {slow typical fast} {
-    puts $file [format "%-24s %10.1f" "setup $corner ps" [worst_slack -max -corner $corner]]
-    puts $file [format "%-24s %10.1f" "hold $corner ps" [worst_slack -min -corner $corner]]
+    puts $file [format "%-24s %10.1f" "setup $corner ps" [worst_path_slack max $corner]]
+    puts $file [format "%-24s %10.1f" "hold $corner ps" [worst_path_slack min $corner]]
 }
 dict for {name master} $swapped {
     puts $file "swapped $name $master [get_property [get_cells $name] ref_name]"

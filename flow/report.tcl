@@ -22,6 +22,11 @@ if {[string match 6_final* $stage] || [string match 6_route* $stage]} {
     set parasitics extracted
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
+    # the extraction reaches the timer only through a SPEF
+    write_spef $reports/${stage}_$mode.spef
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $reports/${stage}_$mode.spef
+    }
 } elseif {[grt::have_routes]} {
     set parasitics "global routes"
 } else {

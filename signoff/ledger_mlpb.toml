@@ -112,7 +112,7 @@ needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_pdn
 patch = "tests/faults/power_clock_period.patch"
 command = "make power-ratio"
 says = "POWER FAIL idle"
-needs = ["build/flow/6_final.v", "build/views/ledger_mlpb_TT.spef"]
+needs = ["build/flow/6_final.v", "build/views/ledger_mlpb.spef"]
 release = true
 
 # a scan chain cut after its 400th flop fails the flush
