@@ -264,6 +264,15 @@ rst_n resets the core domain and ring_rst_n the ring domain. Each is asynchronou
 
 Full scan has 16 chains, each inside one clock domain: 15 on clk and one on ring_clk. Flip-flops are swapped to scan flip-flops after synthesis and stitched after global placement. Clock gates take scan_en on their test enable, and scan_mode bypasses the reset synchronizers.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has a buffered tree in LVT, routed on M4 to M7. Its sinks are the clock gates, the SRAM clock pins and one buffer that drives every ungated register of the clock. The RTL instantiates RVT clock gates (ICGx1_ASAP7_75t_R), and the tree takes their LVT twin, because an RVT gate is about three times slower at SS than at FF while an LVT buffer is less than twice as slow, which moved the gated registers against the ungated ones from corner to corner. A gated branch that arrives early against the 75th percentile of all register arrivals at SS takes delay buffers behind its outermost gate, where they stop with the gate. Each SRAM clock pin has a buffer of its own beside the pin, and more where the SRAM arrives more than 30 ps before the registers' mean.
+
+Registers on port paths are brought within 20 ps of the mean arrival at SS, since the port budgets count from the mean. An early one takes a delay at its clock pin. A late one moves to a leaf of its own group within 40 um that arrives near the mean, or else up its tree, one level at a time, as long as the clock slew at its pin stays within 65 ps at SS. Other registers that miss setup at D while keeping 60 ps at their output take their clock up to five buffers later (useful skew).
+
+Once the arrivals are known, the 15 core chains are laid out again over 15 regions of equal register count, five columns of the core each cut in three, and chain 15 over the ring registers. A chain visits whole leaves of the tree from the latest to the earliest arrival, so that a shift path either stays under one leaf buffer or goes to an earlier clock and needs no hold buffer, and it is turned so that it starts and ends on a leaf at the mean. Chain lengths and parities stay as stitched.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

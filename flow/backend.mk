@@ -3,14 +3,14 @@ VIEWS ?= build/views
 # $(1) database without extension, $(2) mode
 report = $(call stage,report_$(1)_$(2),$(FLOW_BUILD)/$(1).odb flow/report.tcl constraints/ledger_mlpb_$(2).sdc,placement,MODE=$(2) STAGE=$(1) $(openroad) flow/report.tcl)
 
-# $(1) corner, $(2) mode
-view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/ledger_mlpb_$(2).sdc,placement,VIEWS=$(VIEWS) CORNER=$(1) MODE=$(2) $(openroad) flow/views.tcl)
+# $(1) corner, or all for the mode's SDC, $(2) mode
+view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl constraints/ledger_mlpb_$(2).sdc,placement,VIEWS=$(VIEWS) CORNER=$(1) MODE=$(2) $(openroad) flow/views.tcl)
 
 # back-end stages
 
 .PHONY: cts global-route route eco finish views flow
 cts: place
-	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/cts.tcl)
+	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl; })
 
 global-route: cts
 	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/global_route.tcl)
@@ -30,7 +30,11 @@ views: finish
 	$(call view,slow,func)
 	$(call view,typical,func)
 	$(call view,fast,func)
+	$(call view,slow,shift)
 	$(call view,typical,shift)
+	$(call view,fast,shift)
+	$(call view,all,func)
+	$(call view,all,shift)
 
 flow: finish
 

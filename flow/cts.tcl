@@ -22,7 +22,8 @@ set balance_percentile 75
 set balance_rounds 6
 set leaf_margin 20.0
 set port_margin 30.0
-set port_reach 100.0
+set port_final_margin 20.0
+set port_reach 40.0
 
 # useful skew
 set skew_buffer BUFx2_ASAP7_75t_L
@@ -37,6 +38,16 @@ set setup_margin 0
 source flow/corners.tcl
 read_db $build/4_place.odb
 read_sdc constraints/ledger_mlpb_func.sdc
+
+# the RTL's clock gates are RVT, three times slower at SS than at FF where the tree's LVT
+# buffers are not even twice, so every gate on a branch moved its registers by 30 ps
+# between the corners; the tree takes them in LVT
+set gate_cell ICGx1_ASAP7_75t_L
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+    }
+}
 
 # the constraints hold scan_en constant in both modes, which keeps repair off its net
 # and hides the scan inputs of the flops, so the flow frees it and times no path from it;
@@ -231,6 +242,18 @@ proc balance_point {iterm} {
     return $point
 }
 
+# a gate's delay goes behind it, on its gated clock, so that it stops with the gate and
+# costs no clock power while the unit idles
+proc gated_loads {gate} {
+    set loads {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [sta_pin $iterm]
+        }
+    }
+    return $loads
+}
+
 # {point {latencies}} and {point {pins that a delay goes in front of}} at the slow corner
 proc balance_groups {clock} {
     global gate_below
@@ -243,6 +266,11 @@ proc balance_groups {clock} {
         if {$point eq ""} {
             set key "leaf [[$iterm getNet] getName]"
             dict lappend pins $key $pin
+        } elseif {[is_gate $point]} {
+            set key [$point getName]
+            if {![dict exists $pins $key]} {
+                dict set pins $key [gated_loads $point]
+            }
         } else {
             set key [$point getName]
             dict set pins $key [sta_pin [clock_input $point]]
@@ -269,7 +297,7 @@ proc delay_pins {pins count} {
 }
 
 # gate balancing: every group that arrives early against a high percentile of all
-# register arrivals gets delay buffers in front of its point
+# register arrivals gets delay buffers in front of its point, or behind it for a gate
 foreach clock_object [all_clocks] {
     set clock [get_full_name $clock_object]
     for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -344,51 +372,81 @@ foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin 
 
 # a port register left early gets delay at its own pin; one left late moves to the
 # nearest leaf of its own group whose registers arrive near the mean
-foreach clock_object [all_clocks] {
-    set clock [get_full_name $clock_object]
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-    set all {}
-    dict for {pin corners} $latencies {
-        lappend all [expr {1e12 * [dict get $corners slow]}]
-    }
-    set center [mean $all]
-    set leaves {}
-    dict for {pin corners} $latencies {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend leaves [$iterm getNet] [expr {1e12 * [dict get $corners slow]}]
-    }
-    dict for {pin corners} $latencies {
-        if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
-        set time [expr {1e12 * [dict get $corners slow]}]
-        if {$time < $center - $port_margin} {
-            delay_pins [list $pin] [expr {int(($center - $time) / $delay_step)}]
-            puts [format "balance: %s at %.1f ps delayed toward %.1f ps" [get_full_name $pin] $time $center]
-        } elseif {$time > $center + $port_margin} {
+proc port_pass {margin} {
+    global port_registers delay_step port_reach
+    set early {}
+    set late {}
+    foreach clock_object [all_clocks] {
+        set clock [get_full_name $clock_object]
+        set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+        set all {}
+        dict for {pin corners} $latencies {
+            lappend all [expr {1e12 * [dict get $corners slow]}]
+        }
+        set center [mean $all]
+        set leaves {}
+        dict for {pin corners} $latencies {
             set iterm [sta::sta_to_db_pin $pin]
-            set point [balance_point $iterm]
-            lassign [[$iterm getInst] getLocation] x y
-            set best ""
-            set distance 1e12
-            dict for {leaf times} $leaves {
-                if {abs([mean $times] - $center) > $port_margin} continue
-                set driver [driver_of $leaf]
-                if {$driver eq "" || [balance_point [lindex [$leaf getITerms] end]] ne $point} continue
-                lassign [$driver getLocation] leaf_x leaf_y
-                set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$far < $distance} {
-                    set distance $far
-                    set best $leaf
+            dict lappend leaves [$iterm getNet] [expr {1e12 * [dict get $corners slow]}]
+        }
+        dict for {pin corners} $latencies {
+            if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+            set time [expr {1e12 * [dict get $corners slow]}]
+            if {$time < $center - $margin} {
+                lappend early $pin [expr {max(1, int(($center - $time) / $delay_step + 0.5))}]
+                puts [format "balance: %s at %.1f ps delayed toward %.1f ps" [get_full_name $pin] $time $center]
+            } elseif {$time > $center + $margin} {
+                set iterm [sta::sta_to_db_pin $pin]
+                set point [balance_point $iterm]
+                lassign [[$iterm getInst] getLocation] x y
+                set best ""
+                set distance 1e12
+                dict for {leaf times} $leaves {
+                    if {abs([mean $times] - $center) > $margin} continue
+                    # only the tree builder's own leaves, since a register moved onto a net that
+                    # insert_buffer made stops the parasitics estimate (EST-0104)
+                    if {![string match clknet_* [$leaf getName]]} continue
+                    set driver [driver_of $leaf]
+                    if {$driver eq "" || [balance_point [lindex [$leaf getITerms] end]] ne $point} continue
+                    lassign [$driver getLocation] leaf_x leaf_y
+                    set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                    if {$far < $distance} {
+                        set distance $far
+                        set best $leaf
+                    }
                 }
-            }
-            if {$best ne "" && [ord::dbu_to_microns $distance] < $port_reach} {
-                $iterm disconnect
-                $iterm connect $best
-                puts [format "balance: %s at %.1f ps moved to %s" [get_full_name $pin] $time [$best getName]]
+                if {$best ne "" && [ord::dbu_to_microns $distance] < $port_reach} {
+                    lappend late $pin $best
+                    puts [format "balance: %s at %.1f ps moved to %s" [get_full_name $pin] $time [$best getName]]
+                }
             }
         }
     }
+
+    # early registers of one leaf share their delay, and the moves come after every delay,
+    # since insert_buffer after a move stopped with EST-0104
+    set groups {}
+    foreach {pin count} $early {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $count]
+    }
+    dict for {net members} $groups {
+        set pins [lmap member $members { lindex $member 0 }]
+        set counts [lmap member $members { lindex $member 1 }]
+        delay_pins $pins [expr {int([mean $counts] + 0.5)}]
+    }
+    estimate_parasitics -placement
+    foreach {pin leaf} $late {
+        # through the timer, which keeps the estimated parasitics of both nets
+        foreach load [$leaf getITerms] {
+            if {![$load isOutputSignal]} break
+        }
+        set net [get_nets -of_objects [sta_pin $load]]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin $net $pin
+    }
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
+port_pass $port_margin
 
 # the tree builder clocks the SRAMs from a macro tree of their own, which arrives early
 # against the registers, so each SRAM takes delay buffers beside its clock pin until it
@@ -416,7 +474,9 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
     set added 0
     foreach pin $sram_pins {
         set arrival [sram_arrival $pin]
-        if {$arrival >= $center - $port_margin} continue
+        # the first round gives every SRAM a buffer at its pin, since a clock pin of 25 fF at
+        # the end of a long leaf wire slowed the gates on that leaf by 200 ps
+        if {$round > 0 && $arrival >= $center - $port_margin} continue
         lassign [$pin getAvgXY] found x y
         set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         set count [expr {max(1, int(($center - $arrival) / $delay_step))}]
@@ -467,6 +527,12 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     puts "useful skew: round [expr {$round + 1}], [dict size $late] buffers, worst setup [worst_slack -max]"
 }
 puts "useful skew: $delayed clock pins delayed"
+
+# the SRAM delays and useful skew move the mean, so the port registers are checked again
+port_pass $port_final_margin
+
+source flow/scan_order.tcl
+estimate_parasitics -placement
 write_db $build/5_1_cts_tree.odb
 
 repair_design

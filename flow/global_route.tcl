@@ -8,7 +8,7 @@ set layer_adjustment 0.25
 set congestion_iterations 50
 
 # repair on the global routes
-set hold_margin 5
+set hold_margin 8
 set setup_margin 0
 
 source flow/corners.tcl

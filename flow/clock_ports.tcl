@@ -1,0 +1,130 @@
+source flow/settings.tcl
+source $platform_dir/liberty_suppressions.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# a late port register climbs the tree to the level nearest the mean, since the port
+# budgets count from the mean arrival and the ungated registers have no balancing of their
+# own; each level is tried in turn and kept only while the clock slew at the pin stays
+# within 65 ps at SS, which is about 50 ps at TT against the limit of 60
+set port_margin 20.0
+set port_reach 100.0
+set port_slew 65.0
+
+source flow/corners.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/ledger_mlpb_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    expr {1e12 * [dict get [lindex [dict values $arrival] 0] slow]}
+}
+
+# registers at the ports
+set port_registers {}
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en}} {
+        lappend inputs $port
+    }
+}
+set outputs [get_ports -filter "direction == output"]
+foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to $outputs -flat -startpoints_only]] {
+    if {![$pin is_top_level_port]} {
+        dict set port_registers [get_full_name [$pin instance]] 1
+    }
+}
+
+proc slow_slew {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    sta::Vertex_slew_scenes_string $vertex rise [list [sta::find_scene slow]] max 0 3
+}
+
+proc connect_to {pin net} {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $net $pin
+    estimate_parasitics -placement
+}
+
+proc clock_center {clock} {
+    set all {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend all [expr {1e12 * [dict get $corners slow]}]
+    }
+    expr {[tcl::mathop::+ {*}$all] / [llength $all]}
+}
+
+# the late registers and the levels above each, nearest first
+set late {}
+foreach clock_object [all_clocks] {
+    set clock [get_full_name $clock_object]
+    set center [clock_center $clock]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+        set time [expr {1e12 * [dict get $corners slow]}]
+        if {$time <= $center + $port_margin} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set levels {}
+        set driver [driver_of [$iterm getNet]]
+        while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            set above [driver_of $net]
+            if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+            lassign [$above getLocation] above_x above_y
+            if {[ord::dbu_to_microns [expr {abs($above_x - $x) + abs($above_y - $y)}]] > $port_reach} break
+            lappend levels [get_nets -of_objects [sta_pin [$driver findITerm A]]]
+            set driver $above
+        }
+        lappend late [list $clock $pin [get_nets -of_objects $pin] $levels]
+    }
+}
+
+foreach entry $late {
+    lassign $entry clock pin home levels
+    set name [get_full_name $pin]
+    set center [clock_center $clock]
+    set best $home
+    set best_off [expr {[slow_arrival $pin] - $center}]
+    set start $best_off
+    foreach level $levels {
+        connect_to $pin $level
+        set off [expr {[slow_arrival $pin] - $center}]
+        set slew [slow_slew $pin]
+        puts [format "clock ports: %s on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
+        if {$slew <= $port_slew && abs($off) < abs($best_off)} {
+            set best $level
+            set best_off $off
+        }
+        if {$off < 0} break
+    }
+    connect_to $pin $best
+    puts [format "clock ports: %s from %+.1f ps to %+.1f ps on %s" $name $start $best_off [get_full_name $best]]
+}
+
+global_connect
+write_db $build/5_cts.odb
