@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/power_ratio.sh NETLIST PARASITICS
 # PARASITICS is the SPEF of the routed design, or the placed database that NETLIST was
-# written from, whose wires are then estimated from placement
+# written from, whose wires are then estimated from placement; POWER_CORNERS lists the
+# corners of the figures (TT FF by default), and the ratios are always taken at TT
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,10 +16,15 @@ netlist=$1
 parasitics=$2
 build=${POWER_BUILD:-build/power}
 threads=${THREADS:-3}
+corners=${POWER_CORNERS:-TT FF}
 idle_limit_pct=15
 half_limit_pct=60
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$parasitics" ] || fail "no parasitics $parasitics"
+[[ " $corners " == *" TT "* ]] || fail "the ratios are taken at TT, which POWER_CORNERS ($corners) leaves out"
+for corner in $corners; do
+    [[ $corner =~ ^(SS|TT|FF)$ ]] || fail "no corner $corner in the kit"
+done
 for tool in verilator openroad python3; do
     command -v $tool >/dev/null || fail "$tool is missing"
 done
@@ -42,9 +48,10 @@ if [ "$sum" != "$(cat "$build/sim.stamp" 2>/dev/null)" ]; then
     echo "power: bench built in $((SECONDS - start)) s"
 fi
 
-# each run once for its window, then again with the dut's activity piped to OpenSTA, because
-# the full-load dump alone is about 5 GB; Verilator opens its dump without blocking, so it gets
-# the pipe as an open descriptor and OpenSTA reads it as its standard input
+# each run once for its window, then again with the dut's activity piped to one OpenSTA
+# session per corner, because the full-load dump alone is about 5 GB; Verilator opens its dump
+# without blocking, so it gets the pipe as an open descriptor, and tee feeds a fifo per corner
+# that each session reads as its standard input
 for run in workload half_load idle; do
     start=$SECONDS
     "$build/obj/power_sim" +test=$run > "$build/$run.bench.log" 2>&1 || true
@@ -53,52 +60,102 @@ for run in workload half_load idle; do
     to=$(awk '$1 == "FIGURE" && $2 == "power_to_ns" { print $3 }' "$build/$run.bench.log")
     [[ $from =~ ^[0-9]+$ && $to =~ ^[0-9]+$ && $to -gt $from ]] || fail "$run: no power window printed"
 
+    fifos=()
+    sessions=()
+    for corner in $corners; do
+        fifo=$build/$run.$corner.fifo
+        rm -f "$fifo" "$build/$run.$corner.power.log"
+        mkfifo "$fifo"
+        POWER_CORNER=$corner POWER_NETLIST=$netlist POWER_PARASITICS=$parasitics POWER_VCD=/dev/stdin \
+            POWER_SCOPE=ledger_power_top/bench/dut \
+            openroad -exit -no_init -threads 1 scripts/power/report_power.tcl \
+            < "$fifo" > "$build/$run.$corner.power.log" 2>&1 &
+        sessions+=($!)
+        fifos+=("$fifo")
+    done
+
     set +e
     "$build/obj/power_sim" +test=$run +power_from_ns=$from +power_to_ns=$to +power_dump=/dev/fd/3 \
         3>&1 > "$build/$run.dump.log" 2>&1 \
-        | POWER_NETLIST=$netlist POWER_PARASITICS=$parasitics POWER_VCD=/dev/stdin POWER_SCOPE=ledger_power_top/bench/dut \
-            openroad -exit -no_init -threads 1 scripts/power/report_power.tcl > "$build/$run.power.log" 2>&1
+        | tee "${fifos[@]}" > /dev/null
     status=("${PIPESTATUS[@]}")
+    analysis=()
+    for session in "${sessions[@]}"; do
+        wait "$session"
+        analysis+=($?)
+    done
     set -e
-    [ "${status[0]}" -eq 0 ] && grep -q "^POWER window $from to $to ns dumped" "$build/$run.dump.log" \
+    rm -f "${fifos[@]}"
+    index=0
+    for corner in $corners; do
+        [ "${analysis[$index]}" -eq 0 ] || { tail -5 "$build/$run.$corner.power.log"; fail "$run: power analysis at $corner"; }
+        index=$((index + 1))
+    done
+    [ "${status[0]}" -eq 0 ] && [ "${status[1]}" -eq 0 ] && grep -q "^POWER window $from to $to ns dumped" "$build/$run.dump.log" \
         || { tail -5 "$build/$run.dump.log"; fail "$run: the dump did not cover $from to $to ns"; }
-    [ "${status[1]}" -eq 0 ] || { tail -5 "$build/$run.power.log"; fail "$run: power analysis"; }
     echo "power: $run from $from to $to ns, $((SECONDS - start)) s"
 done
 
-# figures and ratios
-python3 - "$build" "$idle_limit_pct" "$half_limit_pct" <<'EOF'
+# figures by corner, then the ratios at TT
+python3 - "$build" "$corners" "$idle_limit_pct" "$half_limit_pct" <<'PYTHON'
+import os
 import sys
 
-build, idle_limit, half_limit = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
-power = {}
-for run in ("workload", "half_load", "idle"):
-    lines = [line.split() for line in open(f"{build}/{run}.power.log") if line.startswith("POWER ")]
-    if run == "workload":
+build, corners = sys.argv[1], sys.argv[2].split()
+idle_limit, half_limit = float(sys.argv[3]), float(sys.argv[4])
+runs = ("workload", "half_load", "idle")
+needed = ("clock", "sequential", "combinational", "leakage", "standard_cells", "macros")
+figures = {}
+for run in runs:
+    for corner in corners:
+        log = f"{build}/{run}.{corner}.power.log"
+        if not os.path.isfile(log):
+            sys.exit(f"POWER FAIL: {run}: no {log}")
+        lines = [line.split() for line in open(log) if line.startswith("POWER ")]
+        if ["POWER", "corner", corner] not in lines:
+            sys.exit(f"POWER FAIL: {run}: {log} has no figures at {corner}")
+        annotated = [words for words in lines if words[1] == "annotated"]
+        if not annotated:
+            sys.exit(f"POWER FAIL: {run}: no activity count in {log}")
+        share = int(annotated[0][2]) / int(annotated[0][4])
+        if share < 0.95:
+            sys.exit(f"POWER FAIL: {run}: activity for {100 * share:.1f}% of pins only at {corner}")
+        values = {}
         for words in lines:
-            if words[1] == "parasitics":
+            if words[1] == "group":
+                values[words[2]] = float(words[3])
+            elif words[1] in needed:
+                values[words[1]] = float(words[2])
+            elif words[1] == "parasitics" and run == "workload" and corner == "TT":
                 print("power:", " ".join(words[1:]))
-            if words[1] == "macro":
-                print(f"power: macro {words[2]} ({words[3]}) {float(words[4]):.3f} mW, not counted")
-    annotated = [words for words in lines if words[1] == "annotated"]
-    cells = [words for words in lines if words[1] == "standard_cells"]
-    if not annotated or not cells:
-        sys.exit(f"POWER FAIL: {run}: no figures in {build}/{run}.power.log")
-    share = int(annotated[0][2]) / int(annotated[0][4])
-    if share < 0.95:
-        sys.exit(f"POWER FAIL: {run}: activity for {100 * share:.1f}% of pins only")
-    power[run] = float(cells[0][2])
-    groups = ", ".join(f"{words[2]} {float(words[3]):.3f}" for words in lines if words[1] == "group")
-    print(f"power: {run} {power[run]:.3f} mW in standard cells ({groups}), activity on {100 * share:.1f}% of pins")
+            elif words[1] == "macro" and run == "workload" and corner == "TT":
+                print(f"power: macro {words[2]} ({words[3]}) {float(words[4]):.3f} mW at TT, estimate")
+        missing = [name for name in needed if name not in values]
+        if missing:
+            sys.exit(f"POWER FAIL: {run}: no {', '.join(missing)} in {log}")
+        figures[corner, run] = values
+    print(f"power: {run} activity on {100 * share:.1f}% of pins")
 
-if power["workload"] <= 0:
+# split table
+print(f"power: {'mW':<13} {'clock':>6}  {'registers':>9}  {'combinational':>13}  {'cells':>6}  {'leakage':>7}  "
+      f"{'macros*':>7}  {'total*':>6}")
+for corner in corners:
+    for run in runs:
+        values = figures[corner, run]
+        print(f"power: {corner} {run:<10} {values['clock']:6.3f}  {values['sequential']:9.3f}  "
+              f"{values['combinational']:13.3f}  {values['standard_cells']:6.3f}  {values['leakage']:7.3f}  "
+              f"{values['macros']:7.3f}  {values['standard_cells'] + values['macros']:6.3f}")
+print("power: * estimate, from the typical-only SRAM views")
+
+full = figures["TT", "workload"]["standard_cells"]
+if full <= 0:
     sys.exit("POWER FAIL: no full-load power")
 failed = False
 for run, limit in (("idle", idle_limit), ("half_load", half_limit)):
-    ratio = 100 * power[run] / power["workload"]
+    ratio = 100 * figures["TT", run]["standard_cells"] / full
     verdict = "PASS" if ratio <= limit else "FAIL"
     failed |= verdict == "FAIL"
     print(f"POWER {verdict} {run} / workload {ratio:.1f}%, limit {limit:.0f}%")
 print("POWER FAIL" if failed else "POWER PASS")
 sys.exit(1 if failed else 0)
-EOF
+PYTHON

@@ -3,8 +3,15 @@ source $platform_dir/liberty_suppressions.tcl
 set netlist $::env(POWER_NETLIST)
 set parasitics $::env(POWER_PARASITICS)
 
-foreach lib [concat $lib_ss $macro_libs] {
-    read_liberty [string map {_SS_ _TT_} $lib]
+# one corner a session, since with several scenes loaded only the first one's clock
+# power matches a session of its own; the SRAM views are typical only, so every corner
+# reads the same macro file
+set corner $::env(POWER_CORNER)
+foreach lib $lib_ss {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+foreach lib $macro_libs {
+    read_liberty $lib
 }
 
 # extracted wires of the routed design, or wires estimated on the placed database
@@ -48,7 +55,10 @@ set pad [lindex $groups 23]
 foreach {name index} {sequential 7 combinational 11 clock 15} {
     puts [format "POWER group %s %.4f" $name [expr {1000.0 * [lindex $groups $index]}]]
 }
+set leakage [expr {[lindex $groups 6] + [lindex $groups 10] + [lindex $groups 14]}]
+puts [format "POWER leakage %.4f" [expr {1000.0 * $leakage}]]
 puts [format "POWER standard_cells %.4f" [expr {1000.0 * ($total - $macro - $pad)}]]
+puts [format "POWER macros %.4f" [expr {1000.0 * $macro}]]
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[string match fakeram* $master]} {
@@ -56,3 +66,4 @@ foreach inst [get_cells *] {
             [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]]
     }
 }
+puts "POWER corner $corner"
