@@ -76,8 +76,9 @@ def keep_negative_zero(job, rng):
 
 
 def numeric_job(lanes, psum_base, out_base):
+    # two passes, so the partials of the first are compared in FP32 at the write port
     rng = random.Random(f"numeric/L{lanes}")
-    width, features = 64, lanes
+    width, features = 64, 2 * lanes
     one = bf16(1)
 
     # down weights: a unit block, partners for underflow, overflow and subnormal products, then random
@@ -137,7 +138,7 @@ def numeric_job(lanes, psum_base, out_base):
     dy[10][0] = 0x2035
     g[10] = [bf16(8)] * features
     u[10] = [0x1FB5, 0x1FB4, 0x9FB5] + [one] * (features - 3)
-    u[11][1::2] = [0x3FA0, 0x3FE0, 0x3FA0][:len(u[11][1::2])]
+    u[11][1:6:2] = [0x3FA0, 0x3FE0, 0x3FA0]
     g[11][:3] = [0x3F02, 0xBEC0, 0x3F06]
 
     # dh of token 13 is -0 in every feature, so with positive g and u its dx of column 0 shows the sign
@@ -151,7 +152,8 @@ def numeric_job(lanes, psum_base, out_base):
         g[token][feature] = value
 
     # sweep columns 0 to 30 hold the corners of the dx sums, with the weights of feature 0
-    # and the start value of token 0 unless noted
+    # and the start value of token 0 unless noted. the other features have -0 weights there,
+    # so the first pass writes these sums in FP32, columns 5 and 6 flushed to +0 and -0
     columns = [
         (0x8000, 0x8000, None),
         (one, bf16(-power(21)), fp32(power(24))),

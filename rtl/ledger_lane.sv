@@ -301,7 +301,8 @@ module ledger_lane (
         assert (multiplied_0[7:0] == 8'd0 && multiplied_1[7:0] == 8'd0);
       end
       if (issue_valid || issued_valid || multiply_valid || product_valid || first_valid || middle_valid || second_valid || final_valid) begin
-        assert (lane_enable);
+        // the first-reset flag is the top's, because any variable added here changes how synthesis maps the lane
+        assert (lane_enable || !ledger_mlpb.reset_seen);
       end
     end
   end

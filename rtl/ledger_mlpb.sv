@@ -664,8 +664,15 @@ module ledger_mlpb #(
     .write_free(write_free)
   );
 
+  // assertions here and in the lanes wait for the first reset, because a simulation may start from random flip-flop values
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
+
   // the sequencer's copy of the lane pipeline must agree with lane 0, which every visit reaches
-  take_matches_lane : assert property (@(posedge clk) disable iff (rst) take == lane_start_take[0]);
-  result_matches_lane : assert property (@(posedge clk) disable iff (rst) result == lane_result_valid[0]);
+  take_matches_lane : assert property (@(posedge clk) disable iff (rst || !reset_seen) take == lane_start_take[0]);
+  result_matches_lane : assert property (@(posedge clk) disable iff (rst || !reset_seen) result == lane_result_valid[0]);
 
 endmodule

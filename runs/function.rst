@@ -1,11 +1,69 @@
 Testbench, coverage and mutants
 ===============================
 
-signoff run --only lock,design,bench,coverage,mutants at commit e445d4c, LANES = 3.
+The testbench has eleven runs, at LANES = 3. The latest ``signoff run signoff/ledger_mlpb.toml --only bench,coverage,mutants,gatesim`` passed every group:
 
-The testbench's eleven runs pass on the RTL, 7 s of simulation together in Verilator. The workload prints ``FIGURE cycles_per_width 24.15`` (8 passes at W = 256, scratchpad always ready), against the goal of 25.0. Coverage over all runs is 97.6% of lines (1,120 of 1,148) and 98.7% of branches (463 of 469).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The first mutant run (commit 4a6546c) caught the bars but left five survivors. One of them, bit 10 of the sequencer's pair count stuck at 0, needs over 1,024 pairs in a pass, which no case had. The single-pass run now also runs a pass at W = 2056 (1,028 pairs, 686 column groups), and the mutant is caught. Four survivors remain, and each was read against the RTL:
+   * - Group
+     - Result
+   * - bench
+     - 11 of 11 runs pass, 5.4 s of simulation together in Verilator. The workload prints ``FIGURE cycles_per_width 24.15`` (8 passes at W = 256, scratchpad always ready), against the goal of 25.0.
+   * - coverage
+     - 97.6% of lines (1,132 of 1,160) and 98.7% of branches (463 of 469)
+   * - mutants
+     - 27 of 30 caught over all modules, 20 of 20 in control logic, 2 more proved equivalent
+   * - gatesim
+     - every run passes on the synthesized and on the final netlist, from three random starts and from all ones
+
+The testbench still has these known weak points: the idle run loads no table, the reset_down run holds no partial-sum responses across its reset (a down reduction has no reads outstanding), and no run resets the core while the derivative unit is busy. A probe in a copy of the RTL showed the derivative feeder idle at every core reset of the bench.
+
+Numeric case
+------------
+
+The numeric case had one pass, so its FP32 partials reached the write port only after rounding to BF16, and a flush after an FP32 addition was seen only through the BF16 result. It now has 2L features and so two passes. The corners stay in feature 0, and the other features have -0 gate and up weights on columns 0 to 30, which leave every nonzero sum as it is. The first pass therefore writes the corner sums in FP32, and two of them are zeros left by a flushed addition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - Partial
+     - FP32 addition in pass 0
+     - Written
+     - Without flush
+   * - token 0, column 5
+     - 0x00800001 + (-2^-126) = 2^-149
+     - 0x00000000
+     - 0x00000001
+   * - token 0, column 6
+     - 0x80800001 + 2^-126 = -2^-149
+     - 0x80000000
+     - 0x80000001
+
+``tests/model/test_cases.py`` replays the additions of every pass but the last, counts the partials whose written value is such a zero (2 at every LANES from 3 to 6), and finds each one in its FP32 slot of the committed expect files. The count check fails on the former single-pass case, which has none, and the file check fails on an expect file with one of the two words changed.
+
+The numeric run passes and takes 24 µs of simulated time. With both expect words set to the unflushed values, in a copy of the case files, the same run fails at both addresses:
+
+.. code-block:: text
+
+   FAIL 21887.0 ns scratchpad: write to 0xff81 (record 1, pass 0): expected 00000000000000013f8080023f808000 seen 00000000000000003f8080023f808000
+   FAIL 21935.0 ns scratchpad: write to 0xff82 (record 2, pass 0): expected 000000007efffffc7f80000080000001 seen 000000007efffffc7f80000080000000
+   numeric: 2 failures (bench 0, router 0, scratchpad 2, ring 0, ports 0)
+
+Mutants
+-------
+
+The first mutant run (commit 4a6546c) caught the bars but left five survivors. One of them, bit 10 of the sequencer's pair count stuck at 0, needs over 1,024 pairs in a pass, which no case had. The single-pass run now also runs a pass at W = 2056 (1,028 pairs, 686 column groups), and the mutant is caught.
+
+The survivor at ledger_ring.sv:157 had been read as a constant bit of the table-write payload. It is the hold input of the payload register's load enable, so bit 62 (width bit 14 of a START) toggles in every ring cycle without a new crossing. At 1.0 GHz the core takes the payload within a few cycles of the request, before the next ring edge, so no run could see it. The ring_reset run now ends with a small job with the core clock at a fifth of its rate, where the core takes a START between one and two ring cycles after its request. The mutated START arrives with W = 16448 and is refused, and the run fails:
+
+.. code-block:: text
+
+   FAIL 27768.4 ns ring_reset: accepted START: STATUS 00000210, expected 00000001 under mask 00000019
+
+The mutant run caught it with test=ring_reset. Three survivors remain, and each was read against the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -14,46 +72,55 @@ The first mutant run (commit 4a6546c) caught the bars but left five survivors. O
    * - Mutant
      - Why no output shows it
    * - ledger_deriv_feeder.sv:129, rst stuck at 0 in 'rst | job_start'
-     - The feeder's element count is cleared again by job_start, and nothing reads it between a reset and the next START.
+     - The feeder's state, token and element count are then cleared only by job_start. During a reset the feeder runs on to FETCH or DRAIN within at most 16 cycles and waits there for pre-activations or derivative outputs that a reset removes, and job_start returns it to WAIT. In a copy of the bench whose reset_down reset falls during the derivative of pass 0, the mutated feeder went from token 4 to FETCH of token 5 within the reset, issued no element, and the run passed. A reset of at least 40 cycles leaves nothing for an output to show.
    * - ledger_lane.sv:94, bit 15 of the write-enable reset value inverted
-     - Entry 15 is written once after reset, but every sum's first visit takes the start value in place of the entry, so the value is never read.
-   * - ledger_ring.sv:157, bit 62 of the table-write payload inverted
-     - Bit 62 carries the width bit 14 of a START. A table write's payload leaves it zero, and the core reads only bits 39:0 of a table write.
+     - Entry 15 is written once at the first advancing lane-clock edge after reset, before any visit reaches the accumulator, and every sum's first visit takes the start value in place of the entry.
    * - ledger_sram_weight.sv:25, request stuck at 1 in the read-pending term
      - The read register of the down-weight bank also loads in idle cycles, but the weight feed takes each word in the cycle after its read, before the register changes.
 
-These are listed as weaknesses of the design's observability, not answered by a test. The testbench also has these known weak points: the idle run loads no table, the reset_down run holds no partial-sum responses across its reset (a down reduction has no reads outstanding), and the numeric case has one pass, so a flush after an FP32 addition is seen only through the BF16 result.
+Random initial state
+--------------------
 
-With Verilator's random initial state (+verilator+rand+reset+2), the core reset synchronizer can start with rst low, and assertions were then evaluated on random state before reset had acted. The assertions in ledger_deriv.sv, ledger_deriv_feeder.sv and ledger_partial_feed.sv now also wait for a flag that is set in the first cycle with rst high. The flag drives nothing but the assertions, so synthesis removes it.
+With Verilator's random initial state (+verilator+rand+reset+2), the core reset synchronizer can start with rst low, and assertions were then evaluated on random state before reset had acted. The assertions in ledger_deriv.sv, ledger_deriv_feeder.sv and ledger_partial_feed.sv were the first to wait for a flag that is set in the first cycle with rst high. The flag drives nothing but assertions, so synthesis removes it.
 
-The eleven runs were repeated from random state with seeds 1 to 10, before and after the change, with the error limit raised so that a firing does not stop the run. Every firing was at 1 ns or 2 ns:
+The remaining three now wait for the same flag. In ledger_mlpb.sv it is declared beside take_matches_lane and result_matches_lane, as in the other modules. The lane-clock assertion in ledger_lane.sv reads the top's flag by its upward name (``ledger_mlpb.reset_seen``). A flag of its own in the lane changed the synthesized lanes from 7,131, 7,227 and 7,227 cells to 6,986, 7,316 and 7,316, and a declaration in the lane that nothing reads changed the netlist as well. With the top's flag, ``make synth`` in a build folder of its own gives a 1_synth.v identical to that of the frozen RTL (SHA-256 ac706e06...a316a7).
+
+The eleven runs were repeated from random state with seeds 1 to 10, before and after the change, with the error limit raised so that a firing does not stop the run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 25 25
 
    * - Assertion
      - Firings before
      - Firings after
-   * - ledger_deriv.sv, unit clock while an element is in flight
-     - 33
+   * - ledger_lane.sv, lane clock while the lane is busy
+     - 33 (seed 3, at 1 ns)
      - 0
-   * - ledger_deriv_feeder.sv, queue_room
-     - 22
+   * - ledger_mlpb.sv, take_matches_lane
+     - 11 (seed 3, at 1 ns)
      - 0
-   * - ledger_partial_feed.sv, take_needs_slot
-     - 11
+   * - ledger_mlpb.sv, result_matches_lane
+     - 11 (seed 2, at 2 ns)
      - 0
-   * - ledger_lane.sv:304, lane clock while the lane is busy
-     - 33
-     - 33
-   * - ledger_mlpb.sv:668, take_matches_lane
-     - 11
-     - 11
-   * - ledger_mlpb.sv:669, result_matches_lane
-     - 11
-     - 11
 
-The last three are not qualified yet, so a run from random state with seed 2 or 3 still stops before reset. In copies of the RTL with one condition broken on purpose, each of the three qualified assertions still fires after reset, at 22,834 ns, 22,857 ns and 24,863 ns of the workload run. After the change the bench and coverage groups pass, with 97.6% of lines (1,129 of 1,157) and 98.7% of branches (463 of 469) covered.
+No other assertion fired, and all 110 runs ended with BENCH PASS both times. In copies of the RTL with one sequencer signal broken on purpose, each of the three still fires after reset in the workload run:
 
-The synthesized netlist is not identical to the one before the change. The flags are removed and the flip-flop count stays at 13,240, but the mapping of the three modules moved by 84 cells in total (ledger_deriv 40 and ledger_partial_feed 45 more, ledger_deriv_feeder 1 fewer). An equivalence check of the two netlists did not finish within 40 minutes, so their equality is not proved.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Broken copy
+     - Assertion
+     - First firing
+   * - lane enable without the last three pipeline stages
+     - ledger_lane.sv, lane clock
+     - 70,216 ns
+   * - take without the advance term
+     - take_matches_lane
+     - 24,862 ns
+   * - result without the advance term
+     - result_matches_lane
+     - 24,862 ns
+
+The earlier change to the first three assertions did alter the synthesized netlist. The flip-flop count stayed at 13,240, but the mapping of the three modules moved by 84 cells in total (ledger_deriv 40 and ledger_partial_feed 45 more, ledger_deriv_feeder 1 fewer). An equivalence check of the two netlists did not finish within 40 minutes, so their equality is not proved. The build of the frozen RTL contains that change.

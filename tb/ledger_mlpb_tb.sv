@@ -655,6 +655,12 @@ module ledger_mlpb_tb;
     start_job();
     finish_job(job_timeout());
     check_drained();
+
+    // with the core clock at a fifth of its rate the core takes a START more
+    // than a ring cycle after its request rises, so a payload that changes
+    // before the acknowledge gives a wrong or refused job
+    period_ns = 5.0 * period_ns;
+    run_case("small");
   endtask
 
   function automatic int table_index(input logic [15:0] value);

@@ -4,6 +4,7 @@ from pathlib import Path
 import pytest
 
 import gen_cases
+from ledger_model import formats
 from ledger_model import job as model
 from ledger_model import numeric
 from ledger_model.numeric import BF16, FINITE, FP32, INFINITE, NAN, ZERO, decode, to_fraction
@@ -138,7 +139,8 @@ def recorded_events(monkeypatch, job):
 
 @pytest.mark.parametrize("lanes", [3, 4, 5, 6])
 def test_numeric_case_reaches_corners(monkeypatch, lanes):
-    events, outcome = recorded_events(monkeypatch, gen_cases.build_job("numeric", lanes))
+    job = gen_cases.build_job("numeric", lanes)
+    events, outcome = recorded_events(monkeypatch, job)
     required = {
         "add_fp32": {"tie", "flush", "overflow", "cancellation", "negative zero sum", "subnormal operand",
                      "nan operand", "infinite operand"},
@@ -154,10 +156,55 @@ def test_numeric_case_reaches_corners(monkeypatch, lanes):
     # the sums built for the ordered sum, the signed zeros and the 0x2035 x 0x1FB5 pair
     sums = outcome.sums[-1]
     assert sums[0][0] == 0x80000000
-    assert outcome.dh[13] == [0x8000] * lanes and sums[13][0] == 0x00000000
+    assert outcome.dh[13] == [0x8000] * job.features and sums[13][0] == 0x00000000
     assert (sums[0][1], sums[0][2]) == (0x00000000, 0x3F800000)
     assert (outcome.dh[8][0], outcome.dh[9][0]) == (0x0000, 0x3F80)
     assert outcome.dg[10][0] == 0x0080
+
+    # two partials leave the first pass as zeros from a flushed sum, +0 and -0, and are written in FP32
+    assert flushed_partials(job, outcome) == [(0, 0, 5, 0x00000000), (0, 0, 6, 0x80000000)]
+
+
+def flushed_partials(job, outcome):
+    # partials of every pass but the last whose value is a zero left by a flushed FP32 addition
+    found = []
+    for pass_index in range(job.passes - 1):
+        before = outcome.sums[pass_index - 1] if pass_index else job.partial
+        for token in range(formats.TOKENS):
+            for column in range(job.width):
+                total = before[token][column]
+                flushed = False
+                for feature in job.pass_features(pass_index):
+                    for weights, terms in ((job.gate, outcome.dg), (job.up, outcome.du)):
+                        product = numeric.mul_bf16_to_fp32(terms[token][feature], weights[column][feature])
+                        exact = [to_fraction(total, FP32), to_fraction(product, FP32)]
+                        total = numeric.add_fp32(total, product)
+                        zero = decode(total, FP32)[0] == ZERO
+                        if zero and None not in exact and sum(exact) != 0:
+                            flushed = True
+                        elif not zero:
+                            flushed = False
+                assert total == outcome.sums[pass_index][token][column]
+                if flushed:
+                    found.append((pass_index, token, column, total))
+    return found
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_flushed_partials_are_expected_in_fp32(lanes):
+    job = gen_cases.build_job("numeric", lanes)
+    outcome = model.run(job)
+    flushed = flushed_partials(job, outcome)
+    assert len(flushed) == 2
+    records = (CASES / f"numeric_L{lanes}.expect.hex").read_text().splitlines()[1:]
+    assert len(records) == len(outcome.writes)
+    for pass_index, token, column, total in flushed:
+        group, lane = divmod(column, lanes)
+        address = formats.partial_address(job.psum_base, token, group, lane // 4, job.groups, job.words_per_step)
+        matches = [record for (write_pass, write_address, _), record in zip(outcome.writes, records)
+                   if (write_pass, write_address) == (pass_index, address)]
+        assert len(matches) == 1 and int(matches[0][:4], 16) == address
+        assert int(matches[0][4:], 16) >> (32 * (lane % 4)) & 0xFFFFFFFF == total
 
 
 def test_random_cases_stay_normal(monkeypatch):
