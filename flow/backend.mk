@@ -8,9 +8,15 @@ view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_fi
 
 # back-end stages
 
+# every clock pin keeps the clock gates that it had in the placed database: the lists of
+# both databases must be equal, since a pin moved across a gate changes what its register stores
+gate_domains = GATE_ODB=$(FLOW_BUILD)/4_place.odb GATE_OUT=$(FLOW_BUILD)/reports/gate_domains_4_place.txt $(openroad) scripts/gate_domains.tcl \
+	&& GATE_ODB=$(FLOW_BUILD)/5_cts.odb GATE_OUT=$(FLOW_BUILD)/reports/gate_domains_5_cts.txt $(openroad) scripts/gate_domains.tcl \
+	&& diff $(FLOW_BUILD)/reports/gate_domains_4_place.txt $(FLOW_BUILD)/reports/gate_domains_5_cts.txt
+
 .PHONY: cts global-route route eco finish views flow
 cts: place
-	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl; })
+	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/corners.tcl scripts/gate_domains.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl && $(gate_domains); })
 
 global-route: cts
 	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/global_route.tcl)

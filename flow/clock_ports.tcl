@@ -5,11 +5,15 @@ set reports $build/reports
 
 # a late port register climbs the tree to the level nearest the mean, since the port
 # budgets count from the mean arrival and the ungated registers have no balancing of their
-# own; each level is tried in turn and kept only while the clock slew at the pin stays
-# within 65 ps at SS, which is about 50 ps at TT against the limit of 60
+# own; each level is tried in turn, straight and through a buffer of its own beside the
+# register, and kept only while the clock slew at the pin stays within port_slew at SS
+# with placement parasitics: a straight move estimated at 63.8 ps read 70.1 ps at TT once
+# routed, against the limit of 60, so a straight move must estimate under 50 ps, and a
+# buffer beside the register drives a short wire
 set port_margin 20.0
 set port_reach 100.0
-set port_slew 65.0
+set port_slew 50.0
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 source flow/corners.tcl
 read_db $build/5_cts.odb
@@ -104,26 +108,84 @@ foreach clock_object [all_clocks] {
     }
 }
 
+# a buffer of the register's own, with its output net, placed at the register; its input
+# goes onto each level in turn
+proc port_buffer {pin index} {
+    global block port_buffer_cell
+    set iterm [sta::sta_to_db_pin $pin]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] clock_port_buffer_$index]
+    set net [odb::dbNet_create $block clock_port_clk_$index]
+    $net setSigType CLOCK
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+proc drop_buffer {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+set buffers 0
 foreach entry $late {
     lassign $entry clock pin home levels
     set name [get_full_name $pin]
     set center [clock_center $clock]
-    set best $home
+    set best [list straight $home]
     set best_off [expr {[slow_arrival $pin] - $center}]
     set start $best_off
+    set buffer [port_buffer $pin $buffers]
+    set buffered [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    set buffer_input [get_pins [$buffer getName]/A]
     foreach level $levels {
         connect_to $pin $level
         set off [expr {[slow_arrival $pin] - $center}]
         set slew [slow_slew $pin]
         puts [format "clock ports: %s on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
         if {$slew <= $port_slew && abs($off) < abs($best_off)} {
-            set best $level
+            set best [list straight $level]
+            set best_off $off
+        }
+        connect_to $pin $buffered
+        if {[get_nets -quiet -of_objects $buffer_input] ne ""} {
+            disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+        }
+        connect_pin $level $buffer_input
+        estimate_parasitics -placement
+        set off [expr {[slow_arrival $pin] - $center}]
+        set slew [slow_slew $pin]
+        puts [format "clock ports: %s through a buffer on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
+        if {$slew <= $port_slew && abs($off) < abs($best_off)} {
+            set best [list buffered $level]
             set best_off $off
         }
         if {$off < 0} break
     }
-    connect_to $pin $best
-    puts [format "clock ports: %s from %+.1f ps to %+.1f ps on %s" $name $start $best_off [get_full_name $best]]
+    lassign $best how net
+    if {$how eq "buffered"} {
+        connect_to $pin $buffered
+        disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+        connect_pin $net $buffer_input
+        incr buffers
+    } else {
+        connect_to $pin $net
+        drop_buffer $buffer
+    }
+    estimate_parasitics -placement
+    puts [format "clock ports: %s from %+.1f ps to %+.1f ps on %s, %s" $name $start [expr {[slow_arrival $pin] - $center}] [get_full_name $net] $how]
+}
+puts "clock ports: $buffers buffers added"
+if {$buffers} {
+    detailed_placement
+    check_placement -verbose
 }
 
 global_connect

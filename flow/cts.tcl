@@ -280,6 +280,20 @@ proc balance_groups {clock} {
     return [list $times $pins]
 }
 
+# the clock gates between a clock pin and its root, nearest first: a register may move only
+# to a leaf with the same list, since a move across gates changes what the register stores
+proc gate_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        if {[is_gate $driver]} {
+            lappend chain [$driver getName]
+        }
+        set net [[clock_input $driver] getNet]
+    }
+    return $chain
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
@@ -398,6 +412,7 @@ proc port_pass {margin} {
             } elseif {$time > $center + $margin} {
                 set iterm [sta::sta_to_db_pin $pin]
                 set point [balance_point $iterm]
+                set gates [gate_chain $iterm]
                 lassign [[$iterm getInst] getLocation] x y
                 set best ""
                 set distance 1e12
@@ -408,6 +423,7 @@ proc port_pass {margin} {
                     if {![string match clknet_* [$leaf getName]]} continue
                     set driver [driver_of $leaf]
                     if {$driver eq "" || [balance_point [lindex [$leaf getITerms] end]] ne $point} continue
+                    if {[gate_chain [lindex [$leaf getITerms] end]] ne $gates} continue
                     lassign [$driver getLocation] leaf_x leaf_y
                     set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
                     if {$far < $distance} {

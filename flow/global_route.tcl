@@ -35,8 +35,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # electrical and timing repair on the global routes, each followed by legalization
-# and a reroute of the nets that moved
-repair_design
+# and a reroute of the nets that moved; the routed slew of long scan wires (QN to SI) read
+# up to 17% above the estimate of the global routes (0.376 ns against the limit of 0.32 at
+# SS), so the repair keeps 20% of the slew limit in hand
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
