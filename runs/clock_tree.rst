@@ -44,3 +44,101 @@ Left open at this stage: the registers on port paths spread up to 130 ps from th
 
 A third trial put the gate balancing delay behind each clock gate, on its gated clock, so that the delay cells stop with the gate. Its first two runs stopped with EST-0104 (inconsistent parasitics state) when a port register was moved onto a net that insert_buffer had made, and the third, which moves port registers only onto the tree builder's own leaves, reached global route at -27.8 ps after the tree, +0.2 ps setup and -2.1 ps hold at global route. On the global-route netlist with estimated wires its idle power came to 11.7% of full load and half load to 58.1%, against 14.3% and 59.2% for the second trial with the same method. Its detailed route was stopped to leave memory and time for the routed block of the second trial, so it is the candidate for the idle-power miss (:doc:`routed`).
 
+
+Hold buffers by endpoint class
+------------------------------
+
+scripts/hold_buffers.tcl counts the hold buffers of a routed block by the class of endpoint that they serve, and gives the skew and clock-path pessimism that those paths see. Run on the final database of commit 98573a9 with its extracted parasitics, one corner a session, it found 12,437 hold buffers (all BUFx2_ASAP7_75t_R) on the worst hold paths of 8,849 endpoints. A buffer that serves several classes counts in each, and the last column counts the buffers of one class only.
+
+.. list-table:: Commit 98573a9, routed, medians of the worst hold path per endpoint (ps, SS / FF)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Only this class
+     - Endpoints
+     - Skew
+     - Pessimism credit
+     - Derate part
+     - Nominal part
+   * - Input ports
+     - 693
+     - 693
+     - 437
+     - 59.1 / 29.3
+     - 0 / 0
+     - 59.1 / 30.5
+     - 0.9 / 0.8
+   * - Scan inputs (SI)
+     - 9,789
+     - 8,255
+     - 6,341
+     - 56.4 / 31.9
+     - 21.6 / 12.5
+     - 32.5 / 18.0
+     - 1.2 / 0.8
+   * - Register to register
+     - 2,381
+     - 693
+     - 1,460
+     - 68.7 / 37.5
+     - 20.1 / 11.7
+     - 32.6 / 18.2
+     - 11.6 / 5.1
+   * - SRAM pins
+     - 1,752
+     - 930
+     - 600
+     - 98.1 / 61.6
+     - 21.5 / 12.5
+     - 30.9 / 20.3
+     - 46.2 / 29.2
+
+Four hold buffers in five served scan inputs. Of the 6,341 shift paths that carried one, 6,148 ran between registers behind different clock gates and none stayed under one leaf buffer, because the chains were stitched by location after global placement, before the tree existed. Such a step goes straight from QN to SI (56 ps at SS), and its two clock paths part near the root, so the nominal skew was about 1 ps but the 5% derate on the uncommon part of the two paths cost 32 ps at SS and 18 ps at FF. The input ports get no pessimism credit at all, since the input delay counts from a reference register, so the full 5% spread of the insertion delay (59 ps at SS) is charged to every input path. The SRAM pins carry the SRAM view's 50 ps hold on top of the skew. Among register-to-register paths, only those between different clock gates needed buffers, most of them into u_deriv.u_unit_gate and the ingress port and FIFO gates, whose balancing delay cells sat on the uncommon part.
+
+The tree's parts behave differently from corner to corner. On the worst setup path of the routed block, the clock gates (ICGx1_ASAP7_75t_R, instantiated by the RTL) took 42 ps at SS and 11 to 13 ps at FF, while an LVT BUFx12 of the tree took 29 to 35 ps at SS and 20 to 24 ps at FF and the BUFx4 delay cells 26 ps and 13 ps. A register behind two gates thus moved by about 60 ps against an ungated one between the corners, and a tree balanced at SS was 64 ps out at FF: the port register u_psum.response_valid_pin_reg arrived 25 ps before the mean at SS and 64 ps after it at FF, so its input path from psr_rsp_valid took eight hold buffers (about 240 ps at SS) and kept 1.6 ps of setup.
+
+Clock tree and scan order for hold
+----------------------------------
+
+Three changes were made at those causes. The tree takes the LVT twin of each clock gate (ICGx1_ASAP7_75t_L, same outline and pins), so that the gated branches scale with the buffers. The scan chains are laid out again once the tree is built (flow/scan_order.tcl): the 15 core chains over 15 regions of equal register count, each visiting whole leaves from the latest to the earliest arrival, turned so that it starts and ends at the mean; the lengths and parities stay as stitched, and the scan flush checks them. The gate-balancing delay goes behind each outermost gate, on its gated clock, so that it stops with the gate. Each trial ran flow/cts.tcl and flow/global_route.tcl from the placed database of commit 98573a9 (build/flow/4_place.odb, whose inputs have not changed since) with six threads, and timing is from the flow's own sessions (SS and FF) with placement and then global-route parasitics.
+
+On the tree of commit 98573a9 before its repair (5_1_cts_tree.odb), the new scan order alone took the shift paths that miss hold from 4,207 (-40.8 ns in all) to 181 (-1.5 ns), for 39 mm more half-perimeter on the QN nets that the chains share, 99 mm against 59 mm.
+
+.. list-table:: Trials, hold buffers and timing (ps)
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers after the tree
+     - Hold buffers at global route
+     - Setup at global route, SS
+     - Hold at global route
+   * - Commit 98573a9
+     - 8,938
+     - 1,961
+     - +8.9
+     - +1.7
+   * - LVT gates, scan order, delay behind the gates
+     - 2,217
+     - 1,461
+     - -30.4
+     - -4.0
+   * - The same with the delay ahead of the gates
+     - 2,132
+     - 512
+     - -25.8
+     - +6.9
+   * - Both, with SRAM pin buffers and a second port pass, delay behind the gates
+     - 2,872
+     - 2,745
+     - +3.7
+     - +7.7
+   * - The same with the delay ahead of the gates
+     - 3,286
+     - 1,485
+     - +0.7
+     - +2.4
+
+The first two trials missed setup on u_gateup_buffer.out_valid_reg, whose clock gate u_gateup_buffer.u_control_gate took 272 ps from its leaf. The leaf net clknet_3_7__leaf_clk ran from the middle of the die to the two gate/up SRAM clock pins at the north edge (25 fF each) and to that gate, 112 fF in all. In the tree of commit 98573a9 the SRAMs arrived early, so delay cells at their pins had cut those loads off; with LVT gates the SRAMs came within 30 ps of the mean and took none. Every SRAM clock pin now has a buffer of its own beside it. The port pass had also moved u_ingress.op_link_up_reg to a leaf 100 um away, at 96 ps of clock slew, so moves are held to 40 um. A trial that rounded the balancing steps to the nearest delay cell instead of down raised the 75th-percentile target in every round, from 397 ps to 454 ps with 750 delay cells, and was stopped. The fourth trial, with the delay behind the gates, was taken on.
+
+Its ungated port registers still arrived up to 91 ps late at SS, in the placement estimate, because the ungated registers share one tree from a buffer at their centroid and the port registers sit at its far ends. flow/clock_ports.tcl, run after the tree, moves each late port register up that tree one level at a time, and keeps the level nearest the mean at which the clock slew stays within 65 ps at SS. It moved ten of the 13 late registers to within 16 ps of the mean. The other three, u_ingress.gen_stream[1].credit_reg (+74 ps), u_ingress.gen_stream[3].credit_reg (+90 ps) and u_ingress.op_link_up_reg (+91 ps), found no level within 100 um whose slew stayed in bounds.

@@ -70,5 +70,14 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,738
+   * - :doc:`routed`, tree v11, sign-off FAIL (a register moved across a clock gate)
+     - a6a6df5
+     - sign-off
+     - +1.8
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 10,186
 
-runs/signoff.csv holds the main figures of the last complete sign-off run. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds excerpts of that run's timing reports.
+runs/signoff.csv holds the main figures of the last complete sign-off run. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds excerpts of the timing reports of the sign-off run of 98573a9, the last block whose netlist passes every function check; runs/excerpts/signoff_a6a6df5.txt holds the result lines of the a6a6df5 run.

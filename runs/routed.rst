@@ -142,3 +142,22 @@ flow/eco.tcl now repairs hold without moving a wire. It extracts the routed bloc
     eco: round 3, 15 failing paths, 0 cells swapped
 
 It swapped 61 scan flops and 28 buffers to RVT. The script's closing worst-slack query read -1011.6 ps of setup at SS after the swaps, while report_checks in the same session read -0.4 ps and sign-off +1.6 ps, so the script's own closing figures are not relied on. A database that was written in the session that extracted the block lost the router's short M2 patches (13 shapes missing from the GDS, 23,708 M2 minimum-area faults at sign-off), so the ECO stage writes only its swap list, and finish applies it to the routed database. The paths left are op_data inputs whose hold buffers are RVT already, so they need one more buffer each, which means a new detailed route.
+
+Routed block of commit a6a6df5 (clock tree of :doc:`clock_tree`, trial v11)
+------------------------------------------------------------------------------
+
+One `make signoff SIGNOFF_FLAGS=--record THREADS=8` from an empty build folder on commit a6a6df5 (2026-12-22, 11:36 to 14:10): synthesis to placement 9 minutes, the clock tree with flow/clock_ports.tcl 14, global route 8, detailed route 72 (23.2 GB, peak 25.6 GB, 0 violations, 0 antenna violations), ECO, finish and the eight view sessions 12, the sign-off run 12 and the own checks 5. Its setup and hold figures equal those of the same commit's interrupted run the day before, so the flow repeated exactly at eight threads.
+
+Tree and global route (flow logs): 2,872 hold buffers after the tree (RSZ-0032), 1,401 more at global route; at global route worst setup +1.23 ps and hold -5.71 ps at SS and FF in one session. Against the routed block of 98573a9: 8,938 and 1,961 hold buffers. The ECO stage (flow/eco.tcl, all three corners in one session) read before setup +17.0 / +122.3 / +181.4 ps and hold -8.8 / -5.2 / -10.3 ps at SS / TT / FF, swapped 108 cells in its first round, and read after hold +4.3 / +2.3 / -7.0 ps.
+
+The sign-off run (excerpt in runs/excerpts/signoff_a6a6df5.txt) ended SIGNOFF FAIL:
+
+- slack: setup +1.793 ps, hold +1.296 ps over every mode and corner (runs/signoff.csv); the pending row for hold at FF matched nothing and was removed.
+- equiv and rtl: 1 of 13,240 registers differs, gen_lane[1].u_lane.u_multiply_0.carry_reg; gatesim fails all seven runs with wrong scratchpad data; power and ir could not run, since their workload fails on the final netlist.
+- clocks: u_ingress.gen_stream[0].credit_reg/CLK at 70.1 ps slew at TT (limit 60); port skew 83.1 ps (SS), 64.0 (TT) and 53.2 (FF) on u_ingress.op_link_up_reg, 3 of 428 port registers over at SS (op_link_up_reg and u_ingress.gen_stream[1] and [3].credit_reg).
+- electrical: 8 pins over the 0.32 ns slew limit at SS, worst u_ingress.gen_stream[1].u_fifo.gen_entry[1].value[53]_reg/SI at 0.376 ns, all on QN to SI scan wires or QN nets.
+- the own checks: scan flush, four-state, floorplan density (final 59.9%) and SLVT share (14.80%) pass; the power ratios could not run, since the bench fails on the final netlist.
+
+Diagnosis. The register that differs is the head of scan chain 12 and so a port register. Its clock pin was on gen_lane[1].u_lane.multiply_clk (behind the multiply gate) in 4_place and on a leaf of gen_lane[1].u_lane.issued_clk in 5_1_cts_tree: the port pass of flow/cts.tcl moved it to a leaf of the same outermost gate (u_lane_gate) but of another inner gate, since it compared only the balancing point. The register then loaded on the issued enable instead of the multiply enable. The clock slew miss is a port register that flow/clock_ports.tcl moved straight onto the mid-tree net clknet_2_3_0_clk_registers at an estimate of 63.8 ps at SS; routed, it read 70.1 ps at TT. The scan-wire slews are QN to SI nets made long by the chain order of flow/scan_order.tcl, estimated under the limit at global route and 12 to 17% over it once routed.
+
+Fixes (commit f7bf695): a register moves only to a leaf with the same list of clock gates, and scripts/gate_domains.tcl, run in the cts stage, compares each clock pin's list of gates between 4_place and 5_cts and fails the stage on any difference; on the database of this run it reported exactly the moved register. A late port register may take a BUFx4 of its own beside it, driven from a level higher in the tree, and a straight move must estimate under 50 ps of slew. repair_design at global route keeps 20% of the slew limit in hand. On a scratch run of the new tree (flow/cts.tcl of f7bf695 from the same placed database, then flow/clock_ports.tcl), the buffered option brought u_ingress.op_link_up_reg from +96.8 to -1.7 ps and u_ingress.gen_stream[0].credit_reg from +84.4 to -2.4 ps of the clk mean (placement parasitics, SS); u_ingress.gen_stream[1] and [3].credit_reg stayed at +73.0 and +82.9 ps, as no level that the script tried came nearer the mean within the slew limit. That session was stopped by a 15-minute time-out after eight of the thirteen late registers, as each trial re-estimates the whole block; a full run of it has not been made. No routed block has been built from f7bf695 yet.

@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed and streamed to GDS, and the complete sign-off run in both modes at every corner ends SIGNOFF OPEN: hold at FF on four op_data input paths (at most 0.42 ps short) and the clock arrival of two scan-port registers stand in signoff/pending with every other check passing, and of the own checks the idle power ratio misses by 0.2 points. The layout and sign-off figures below come from the sign-off run on commit 98573a9 (runs/routed.rst, runs/signoff.csv), with the testbench, coverage and mutant figures of the same run. The scan flush, four-state, floorplan and SLVT checks were run again on that build; the power ratios come from `make signoff` on commit b73b49e, whose final netlist is the same file (equal SHA-256) and whose placement and parasitics differ only by the router's short M2 patches. The power and IR figures rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from the routed block of commit 98573a9, the last one whose final netlist passes every function check: its sign-off run ended SIGNOFF OPEN on hold at FF (at most 0.42 ps short on four op_data paths) and on two scan-port registers' clock arrival, and the idle power ratio missed by 0.2 points (runs/routed.rst, section of 98573a9; the power ratios from `make signoff` on b73b49e, whose final netlist is the same file). The newer routed block of commit a6a6df5 (the clock tree of runs/clock_tree.rst, 2,872 + 1,401 hold buffers against 8,938 + 1,961) met setup (+1.8 ps) and hold (+1.3 ps) at every corner, but its sign-off run ended SIGNOFF FAIL: the flow's clock tree had moved one register across a clock gate, so equivalence, gate-level simulation and the power checks fail, and it missed a clock slew, the port skew of three registers and eight scan-wire slews (runs/routed.rst, section of a6a6df5). Commit f7bf695 fixes the cause and adds a stage check for it; no routed block has been built from it yet. The power and IR figures rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The design is **not signed off**. It is routed and streamed to GDS, and the comp
 | Half-load power | at most 60% of full load | 59.9% (13.716 mW, estimate) | scripts/power_ratio.sh |
 | Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 of 16 flush on the final netlist at the shift period | scripts/scan_flush.sh |
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20, with 4 survivors that reach no output | runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, with 3 survivors that reach no output (run of a6a6df5) | runs/function.rst |
 
 ## Status
 
@@ -34,13 +34,15 @@ RTL freeze is declared at commit 7ffc462. From there the outline in doc/specific
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, global and detailed routing, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks.
 
-Open, each in signoff/pending with its figure:
+Open:
 
-- Hold misses at FF by up to 0.42 ps on four endpoints behind op_data inputs. The threshold-swap ECO cleared the other 51 misses of the routed block, and these paths already hold only RVT buffers, so the next fix needs one more buffer each and a new detailed route (runs/routed.rst).
-- The head and tail registers of scan chain 14 arrive 104 ps late and 99 ps early against the clk mean, where 50 ps is allowed.
-- Idle power is 15.2% of full load against 15%. Most of the idle power is clock, much of it in the balancing delay cells ahead of the clock gates; a clock-tree trial that puts them behind the gates came to 11.7% at global route with estimated wires (runs/clock_tree.rst).
+- The next routed block. The flow of commit f7bf695 (register moves kept within their clock gates and checked by scripts/gate_domains.tcl, port-register buffers, 20% slew margin at global route) has run through the tree only, on a scratch build; detailed routing, sign-off and the own checks are still to run on it. Until then the function failures of the a6a6df5 block (equiv, rtl, gatesim, power, ir) and its clock and scan-wire slews stand as that run's result and are not in signoff/pending.
+- Port-register skew (signoff/pending): on the a6a6df5 block u_ingress.op_link_up_reg arrives 83 ps (SS) after the clk mean against 50, and two ingress credit registers are over at SS; the scan-chain heads and tails that missed on 98573a9 are within limit.
+- Idle power (signoff/pending): 15.2% of full load on 98573a9 against 15%; the a6a6df5 block, whose balancing delay sits behind the clock gates, could not be measured.
+- Hold at FF: missed by 0.42 ps on 98573a9, met (+1.3 ps) on a6a6df5.
+- The hand-off views (`make views`) and their read-back (runs/handoff.rst) were built for 98573a9 and for a6a6df5; the views of a block that has not passed sign-off are not a release.
 
-Known weaknesses are listed in runs/function.rst: four mutants survive because no output shows them, three RTL assertions (in ledger_lane and ledger_mlpb) still fire before reset when a simulation starts from random state, and the numeric case has a single pass. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates.
+Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell.
 
 ## Use
 
