@@ -83,10 +83,14 @@ proc clock_center {clock} {
 }
 
 # the late registers and the levels above each, nearest first
+# the mean is taken once per clock, before any move: a dozen moved pins shift the mean of
+# a few thousand by well under a picosecond, and each recomputation times every clock pin
 set late {}
+set centers {}
 foreach clock_object [all_clocks] {
     set clock [get_full_name $clock_object]
     set center [clock_center $clock]
+    dict set centers $clock $center
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
         if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
         set time [expr {1e12 * [dict get $corners slow]}]
@@ -94,16 +98,29 @@ foreach clock_object [all_clocks] {
         set iterm [sta::sta_to_db_pin $pin]
         lassign [[$iterm getInst] getLocation] x y
         set levels {}
+        set stop "no buffer drives the pin"
         set driver [driver_of [$iterm getNet]]
         while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
             set net [[$driver findITerm A] getNet]
             set above [driver_of $net]
-            if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+            if {$above eq ""} {
+                set stop "[$net getName] has no driver"
+                break
+            }
+            if {![string match BUF* [[$above getMaster] getName]]} {
+                set stop "[$above getName] ([[$above getMaster] getName]) is no buffer"
+                break
+            }
             lassign [$above getLocation] above_x above_y
-            if {[ord::dbu_to_microns [expr {abs($above_x - $x) + abs($above_y - $y)}]] > $port_reach} break
+            set distance [ord::dbu_to_microns [expr {abs($above_x - $x) + abs($above_y - $y)}]]
+            if {$distance > $port_reach} {
+                set stop [format "%s is %.1f um away" [$above getName] $distance]
+                break
+            }
             lappend levels [get_nets -of_objects [sta_pin [$driver findITerm A]]]
             set driver $above
         }
+        puts [format "clock ports: %s late by %+.1f ps, %d levels, stopped as %s" [get_full_name $pin] [expr {$time - $center}] [llength $levels] $stop]
         lappend late [list $clock $pin [get_nets -of_objects $pin] $levels]
     }
 }
@@ -138,7 +155,7 @@ set buffers 0
 foreach entry $late {
     lassign $entry clock pin home levels
     set name [get_full_name $pin]
-    set center [clock_center $clock]
+    set center [dict get $centers $clock]
     set best [list straight $home]
     set best_off [expr {[slow_arrival $pin] - $center}]
     set start $best_off
