@@ -11,7 +11,10 @@ set reports $build/reports
 # routed, against the limit of 60, so a straight move must estimate under 50 ps, and a
 # buffer beside the register drives a short wire
 set port_margin 20.0
-set port_reach 100.0
+# the stream credit registers 1 and 3 sit 105 and 108 um from the level above their leaf,
+# and at a reach of 100 um they had no level but the leaf, whose buffered option is +73 and
+# +83 ps late; the level above brought their neighbour, credit register 2, to +12.6 ps
+set port_reach 120.0
 set port_slew 50.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
@@ -68,10 +71,10 @@ proc slow_slew {pin} {
     sta::Vertex_slew_scenes_string $vertex rise [list [sta::find_scene slow]] max 0 3
 }
 
+# each trial estimates the block's parasitics once, after all of its connections
 proc connect_to {pin net} {
     disconnect_pin [get_nets -of_objects $pin] $pin
     connect_pin $net $pin
-    estimate_parasitics -placement
 }
 
 proc clock_center {clock} {
@@ -164,6 +167,7 @@ foreach entry $late {
     set buffer_input [get_pins [$buffer getName]/A]
     foreach level $levels {
         connect_to $pin $level
+        estimate_parasitics -placement
         set off [expr {[slow_arrival $pin] - $center}]
         set slew [slow_slew $pin]
         puts [format "clock ports: %s on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
