@@ -16,7 +16,7 @@ gate_domains = GATE_ODB=$(FLOW_BUILD)/4_place.odb GATE_OUT=$(FLOW_BUILD)/reports
 
 .PHONY: cts global-route route eco finish views flow
 cts: place
-	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/corners.tcl scripts/gate_domains.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl && $(gate_domains); })
+	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/cts_repair.tcl flow/corners.tcl scripts/gate_domains.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl && $(openroad) flow/cts_repair.tcl && $(gate_domains); })
 
 global-route: cts
 	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/global_route.tcl)

@@ -19,7 +19,7 @@ set port_slew 50.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
 source flow/corners.tcl
-read_db $build/5_cts.odb
+read_db $build/5_1_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc constraints/ledger_mlpb_func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -210,4 +210,4 @@ if {$buffers} {
 }
 
 global_connect
-write_db $build/5_cts.odb
+write_db $build/5_2_cts_ports.odb

@@ -30,11 +30,6 @@ set skew_buffer BUFx2_ASAP7_75t_L
 set skew_rounds 5
 set skew_keep 60
 
-# repair after the tree
-set hold_margin 5
-set hold_buffer_percent 40
-set setup_margin 0
-
 source flow/corners.tcl
 read_db $build/4_place.odb
 read_sdc constraints/ledger_mlpb_func.sdc
@@ -550,19 +545,3 @@ port_pass $port_final_margin
 source flow/scan_order.tcl
 estimate_parasitics -placement
 write_db $build/5_1_cts_tree.odb
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# in shift, scan_mode bypasses the reset synchronizers and the tester drives the resets
-# into the registers with a hold check, so hold repair sees both sides of the bypass
-unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_mode]
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-global_connect
-write_db $build/5_cts.odb
