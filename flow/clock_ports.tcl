@@ -17,6 +17,13 @@ set port_margin 20.0
 set port_reach 120.0
 set port_slew 50.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# a move loads its level with a wire of up to port_reach, which slows every register
+# below that level: six buffers on one level-1 net took a branch's registers 68 ps later,
+# so a move is kept only while the level's other loads stay within port_disturb of their
+# arrival before any move; one buffered move onto a level-1 net reads about 9 ps, so
+# each level takes one such load, and the registers after it share the buffers already
+# placed within port_reach, which adds no load to any level
+set port_disturb 10.0
 
 source flow/corners.tcl
 read_db $build/5_1_cts_tree.odb
@@ -154,6 +161,34 @@ proc drop_buffer {buffer} {
     odb::dbNet_destroy $net
 }
 
+# arrival of each level's loads before any move
+set baseline {}
+foreach entry $late {
+    foreach level [lindex $entry 3] {
+        foreach load [get_pins -of_objects $level -filter "direction == input"] {
+            dict set baseline [get_full_name $load] [slow_arrival $load]
+        }
+    }
+}
+
+proc disturbance {level {reference {}}} {
+    global baseline
+    if {$reference eq ""} {
+        set reference $baseline
+    }
+    set worst 0.0
+    foreach load [get_pins -of_objects $level -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $reference $name]} {
+            set worst [expr {max($worst, [slow_arrival $load] - [dict get $reference $name])}]
+        }
+    }
+    return $worst
+}
+
+# the buffers kept so far, as {net x y}
+set shared {}
+
 set buffers 0
 foreach entry $late {
     lassign $entry clock pin home levels
@@ -162,6 +197,29 @@ foreach entry $late {
     set best [list straight $home]
     set best_off [expr {[slow_arrival $pin] - $center}]
     set start $best_off
+    # a buffer already placed within reach
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    foreach candidate $shared {
+        lassign $candidate net net_x net_y
+        if {[ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]] > $port_reach} continue
+        set reference {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            dict set reference [get_full_name $load] [slow_arrival $load]
+        }
+        connect_to $pin $net
+        estimate_parasitics -placement
+        set off [expr {[slow_arrival $pin] - $center}]
+        set slew [slow_slew $pin]
+        set disturb [disturbance $net $reference]
+        puts [format "clock ports: %s shares %s, %+.1f ps, slew %.1f ps, its registers %+.1f ps" $name [get_full_name $net] $off $slew $disturb]
+        if {$slew <= $port_slew && $disturb <= $port_disturb && abs($off) < abs($best_off)} {
+            set best [list shared $net]
+            set best_off $off
+        }
+        connect_to $pin $home
+        estimate_parasitics -placement
+    }
+
     set buffer [port_buffer $pin $buffers]
     set buffered [get_nets [[[$buffer findITerm Y] getNet] getName]]
     set buffer_input [get_pins [$buffer getName]/A]
@@ -170,8 +228,9 @@ foreach entry $late {
         estimate_parasitics -placement
         set off [expr {[slow_arrival $pin] - $center}]
         set slew [slow_slew $pin]
-        puts [format "clock ports: %s on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
-        if {$slew <= $port_slew && abs($off) < abs($best_off)} {
+        set disturb [disturbance $level]
+        puts [format "clock ports: %s on %s, %+.1f ps, slew %.1f ps, level loads %+.1f ps" $name [get_full_name $level] $off $slew $disturb]
+        if {$slew <= $port_slew && $disturb <= $port_disturb && abs($off) < abs($best_off)} {
             set best [list straight $level]
             set best_off $off
         }
@@ -183,8 +242,9 @@ foreach entry $late {
         estimate_parasitics -placement
         set off [expr {[slow_arrival $pin] - $center}]
         set slew [slow_slew $pin]
-        puts [format "clock ports: %s through a buffer on %s, %+.1f ps, slew %.1f ps" $name [get_full_name $level] $off $slew]
-        if {$slew <= $port_slew && abs($off) < abs($best_off)} {
+        set disturb [disturbance $level]
+        puts [format "clock ports: %s through a buffer on %s, %+.1f ps, slew %.1f ps, level loads %+.1f ps" $name [get_full_name $level] $off $slew $disturb]
+        if {$slew <= $port_slew && $disturb <= $port_disturb && abs($off) < abs($best_off)} {
             set best [list buffered $level]
             set best_off $off
         }
@@ -195,6 +255,8 @@ foreach entry $late {
         connect_to $pin $buffered
         disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
         connect_pin $net $buffer_input
+        lassign [$buffer getLocation] buffer_x buffer_y
+        lappend shared [list $buffered $buffer_x $buffer_y]
         incr buffers
     } else {
         connect_to $pin $net
