@@ -5,11 +5,10 @@ set reports $build/reports
 
 # a late port register climbs the tree to the level nearest the mean, since the port
 # budgets count from the mean arrival and the ungated registers have no balancing of their
-# own; each level is tried in turn, straight and through a buffer of its own beside the
-# register, and kept only while the clock slew at the pin stays within port_slew at SS
-# with placement parasitics: a straight move estimated at 63.8 ps read 70.1 ps at TT once
-# routed, against the limit of 60, so a straight move must estimate under 50 ps, and a
-# buffer beside the register drives a short wire
+# own; each level is tried in turn, straight and through a buffer of its own between the
+# level's driver and the register, and kept only while the clock slew at the pin stays within port_slew at
+# SS with placement parasitics: a straight move estimated at 63.8 ps read 70.1 ps at TT once
+# routed, against the limit of 60, so a straight move must estimate under 50 ps
 set port_margin 20.0
 # the stream credit registers 1 and 3 sit 105 and 108 um from the level above their leaf,
 # and at a reach of 100 um they had no level but the leaf, whose buffered option is +73 and
@@ -17,12 +16,10 @@ set port_margin 20.0
 set port_reach 120.0
 set port_slew 50.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
-# a move loads its level with a wire of up to port_reach, which slows every register
-# below that level: six buffers on one level-1 net took a branch's registers 68 ps later,
-# so a move is kept only while the level's other loads stay within port_disturb of their
-# arrival before any move; one buffered move onto a level-1 net reads about 9 ps, so
-# each level takes one such load, and the registers after it share the buffers already
-# placed within port_reach, which adds no load to any level
+# a move loads its level, which slows every register below it: six port buffers placed at
+# their registers, each with its wire on one level-1 net, took a branch 68 ps later, so a
+# move is kept only while the level's other loads stay within port_disturb of their
+# arrival before any move, and later registers may share a buffer already placed
 set port_disturb 10.0
 
 source flow/corners.tcl
@@ -135,8 +132,10 @@ foreach clock_object [all_clocks] {
     }
 }
 
-# a buffer of the register's own, with its output net, placed at the register; its input
-# goes onto each level in turn
+# a buffer of the register's own, with its output net; its input goes onto each level in
+# turn, and it stands halfway between that level's driver and the register: placed at the
+# register, its wire slowed the level's other loads by about 9 ps, and placed at the
+# driver, it drove up to 120 um of M5 to the register at 60 to 107 ps of slew
 proc port_buffer {pin index} {
     global block port_buffer_cell
     set iterm [sta::sta_to_db_pin $pin]
@@ -148,6 +147,12 @@ proc port_buffer {pin index} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     return $buffer
+}
+
+proc place_between {buffer tap pin} {
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    $buffer setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
 }
 
 proc drop_buffer {buffer} {
@@ -239,6 +244,7 @@ foreach entry $late {
             disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
         }
         connect_pin $level $buffer_input
+        place_between $buffer [driver_of [sta::sta_to_db_net $level]] $pin
         estimate_parasitics -placement
         set off [expr {[slow_arrival $pin] - $center}]
         set slew [slow_slew $pin]
@@ -255,6 +261,7 @@ foreach entry $late {
         connect_to $pin $buffered
         disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
         connect_pin $net $buffer_input
+        place_between $buffer [driver_of [sta::sta_to_db_net $net]] $pin
         lassign [$buffer getLocation] buffer_x buffer_y
         lappend shared [list $buffered $buffer_x $buffer_y]
         incr buffers

@@ -25,6 +25,14 @@ set_dont_use [get_lib_cells $dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# the input budgets take their reference register when the SDC is read, so it is read
+# again once the wires are estimated
+read_sdc constraints/ledger_mlpb_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 

@@ -34,6 +34,14 @@ foreach corner {slow typical fast} {
     read_spef -corner $corner $build/6_route.spef
 }
 
+# the input budgets take their reference register, the one nearest the clk mean, when the
+# SDC is read, so it is read again once the wires are known; the SPEF follows it again,
+# since a port load set after the SPEF is timed wrongly
+read_sdc constraints/${top}_func.sdc
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/6_route.spef
+}
+
 # the worst path of each corner, as report_checks finds it; after replace_cell, worst_slack
 # read -1011.6 ps at SS where every path read -0.4. With the three corners in one session,
 # the input budgets count from one reference register for all of them, so these figures

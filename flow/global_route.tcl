@@ -31,6 +31,15 @@ pin_access
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports/6_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the input budgets take their reference register, the one nearest the clk mean, when
+# the SDC is read: read before any wire was known, it picked one that sat off the mean on
+# the global routes, and the inputs missed hold by up to 13.4 ps in a later session
+read_sdc constraints/ledger_mlpb_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
