@@ -34,6 +34,15 @@ if {[string match 6_final* $stage] || [string match 6_route* $stage]} {
     set_wire_rc -clock -layer M5
 }
 
+# the input budgets take their reference register, the one nearest the clk mean, when the
+# SDC is read, so the wires are estimated first; read before them, the global-route report
+# showed input hold misses of up to 26 ps that the repair session, reading the SDC after
+# its estimate, did not have
+if {$parasitics eq "global routes"} {
+    estimate_parasitics -global_routing
+} elseif {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc constraints/ledger_mlpb_$mode.sdc
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave
@@ -43,10 +52,15 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 }
+# a port load set after the parasitics is timed wrongly until they are read again
 if {$parasitics eq "global routes"} {
     estimate_parasitics -global_routing
 } elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
+} else {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $reports/${stage}_$mode.spef
+    }
 }
 
 set prefix $reports/${stage}_$mode
@@ -91,16 +105,21 @@ dict for {clock pins} $latencies {
             set time [expr {1e12 * [dict get $corners $corner]}]
             lappend times $time
             if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-                lappend port_times $time
+                lappend port_times [list $time [get_full_name [$pin instance]]]
             }
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set off 0.0
-        foreach time $port_times {
-            set off [expr {max($off, abs($time - $mean))}]
+        set worst_port ""
+        foreach entry $port_times {
+            lassign $entry time name
+            if {abs($time - $mean) > $off} {
+                set off [expr {abs($time - $mean)}]
+                set worst_port $name
+            }
         }
-        puts $file [format "%-10s %-10s %10.1f %10.1f %10.1f %12.1f %8d" $clock $corner $mean \
-            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $off [llength $port_times]]
+        puts $file [format "%-10s %-10s %10.1f %10.1f %10.1f %12.1f %8d  %s" $clock $corner $mean \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $off [llength $port_times] $worst_port]
     }
 }
 
