@@ -98,6 +98,56 @@ Four hold buffers in five served scan inputs. Of the 6,341 shift paths that carr
 
 The tree's parts behave differently from corner to corner. On the worst setup path of the routed block, the clock gates (ICGx1_ASAP7_75t_R, instantiated by the RTL) took 42 ps at SS and 11 to 13 ps at FF, while an LVT BUFx12 of the tree took 29 to 35 ps at SS and 20 to 24 ps at FF and the BUFx4 delay cells 26 ps and 13 ps. A register behind two gates thus moved by about 60 ps against an ungated one between the corners, and a tree balanced at SS was 64 ps out at FF: the port register u_psum.response_valid_pin_reg arrived 25 ps before the mean at SS and 64 ps after it at FF, so its input path from psr_rsp_valid took eight hold buffers (about 240 ps at SS) and kept 1.6 ps of setup.
 
+The same script ran on the routed block of commit fef59fe (build/flow/6_final.odb) with the SPEF of the sign-off run of that database, one openroad session a corner at three threads. It found 4,534 hold buffers, all BUFx2_ASAP7_75t_R, which are the 3,693 of the tree stage and the 841 of global route (RSZ-0032), on the worst hold paths of 3,668 endpoints. Outside the table, 31 buffers serve register paths into clock-gate enables (16 endpoints) and 9 sit on input paths that are not timed for hold. The script reads the typical-only SRAM views at both corners, so the SRAM row is an estimate.
+
+.. list-table:: Commit fef59fe, routed, medians of the worst hold path per endpoint (ps, SS / FF)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Only this class
+     - Endpoints
+     - Skew
+     - Pessimism credit
+     - Derate part
+     - Nominal part
+   * - Input ports
+     - 605
+     - 605
+     - 431
+     - 44.3 / 19.8
+     - 0 / 0
+     - 56.9 / 30.6
+     - -0.4 / 0.2
+   * - Scan inputs (SI)
+     - 949
+     - 822
+     - 712
+     - 55.8 / 33.1
+     - 23.0 / 13.0
+     - 29.6 / 18.3
+     - 0.5 / 0.5
+   * - Register to register
+     - 2,208
+     - 1,530
+     - 1,941
+     - 65.1 / 39.1
+     - 24.8 / 13.9
+     - 31.0 / 19.3
+     - 10.3 / 6.9
+   * - SRAM pins (estimate)
+     - 1,476
+     - 856
+     - 568
+     - 94.9 / 59.7
+     - 22.4 / 12.9
+     - 30.5 / 21.0
+     - 43.2 / 26.4
+
+The block of fef59fe carries 4,534 hold buffers against 12,437 on that of 98573a9, and almost all of the difference is in the scan inputs, where the chains are now ordered by clock arrival (flow/scan_order.tcl). The buffers that serve only scan inputs fell from 8,255 to 822 and the shift paths that carry one from 6,341 to 712. The shift paths that remain look like the old ones, 679 of them between different clock gates with a median skew of 55.8 ps at SS. Pessimism per path has barely changed in any class. The credit is 22 to 25 ps at SS and 13 to 14 ps at FF, and the derate part left after it is 30 to 31 ps at SS and 18 to 21 ps at FF. The input ports still get no credit, so their derate part stays at the full spread (56.9 ps at SS), though their median skew fell from 59.1 to 44.3 ps. Register-to-register endpoints rose from 1,460 to 1,941, on fewer buffers (2,208 against 2,381). Of those endpoints, 379 are launched behind a clock gate and captured on the ungated register tree (clk_register_buffer and clkbuf_0_clk_registers), which after the credit runs 101 ps later than the launch clock on average at SS. The SRAM pins keep the largest skew. On their capture side the sram_clock_delay cells add 184 ps on average at SS, and the longer launch path through the rest of the tree takes back 115 ps of it.
+
+The hold buffers are needed far more at FF than at SS. At FF 1,496 endpoints have less hold slack than the delay of the buffers on their path, against 827 at SS, and the SRAM pins have the largest share (490 of 568). The worst hold slack through a hold buffer is +15.0 ps at SS and +1.5 ps at FF (u_preact_buffer.read_pointer[6]_reg to u_preact_buffer.u_sram.u_macro/addr_in[6], estimate), which is the FF hold figure of the sign-off run.
+
 Clock tree and scan order for hold
 ----------------------------------
 

@@ -79,5 +79,32 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,186
+   * - :doc:`routed`, port buffers at their registers, stopped
+     - b25efc2
+     - global route
+     - -33.3
+     - -1,427
+     - n/a
+     - not read
+     - n/a
+     - 10,284
+   * - :doc:`routed`, repair after the port moves, stopped
+     - 9460fad
+     - global route
+     - -5.8
+     - -43.6
+     - n/a
+     - 0
+     - n/a
+     - 10,175
+   * - :doc:`routed`, port buffers halfway, sign-off FAIL (one net's routed slew)
+     - fef59fe
+     - sign-off
+     - -25.4
+     - -252.2
+     - +1.5
+     - 0
+     - 0
+     - 10,167
 
-runs/signoff.csv holds the main figures of the last complete sign-off run. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds excerpts of the timing reports of the sign-off run of 98573a9, the last block whose netlist passes every function check; runs/excerpts/signoff_a6a6df5.txt holds the result lines of the a6a6df5 run.
+runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit fef59fe. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_fef59fe.txt its result lines. The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).

@@ -1,11 +1,11 @@
 Power of the routed block
 =========================
 
-The figures come from the database of commit 98573a9, the routed block after the threshold-swap ECO (:doc:`routed`). The inputs are its final netlist build/flow/6_final.v and the parasitics extracted from build/flow/6_final.odb (build/views/ledger_mlpb_TT.spef). The views' SPEF files of the three corners hold the same extraction, so every corner reads this one. scripts/power_ratio.sh ran on copies of both files, with a third corner added for the comparison below::
+The figures come from the final netlist of commit fef59fe (build/flow/6_final.v, the routed block of :doc:`routed`) and the parasitics extracted from build/flow/6_final.odb (build/views/ledger_mlpb.spef). That file holds the same extraction as the SPEF of each corner in the sign-off run of this database, from which it differs only in its date line, so both corners read it. They are the power-ratio own check of `make signoff`, which ran::
 
-    POWER_CORNERS="TT FF SS" THREADS=4 scripts/power_ratio.sh build/flow/6_final.v build/views/ledger_mlpb_TT.spef
+    scripts/power_ratio.sh build/flow/6_final.v build/views/ledger_mlpb.spef
 
-`make power-ratio` runs the same script at TT and FF, as the power-ratio own check of `make signoff`, and prints the same table. The testbench runs on the netlist without cell delays, and each run's activity is piped to one OpenSTA session per corner, which reads the SPEF and the kit's Liberty of that corner. OpenSTA's sequential group is reported as registers (the flip-flops with their clock pins) and its clock group as the clock network (clock buffers, balancing delay cells and clock gates).
+The testbench runs on the netlist without cell delays, and each run's activity over its window is piped to one OpenSTA session per corner, which reads the SPEF and the kit's Liberty of that corner. OpenSTA's clock group is reported as the clock network (clock buffers, balancing delay cells and clock gates) and its sequential group as registers. The specification's ratios are taken on standard-cell power at TT.
 
 Figures
 -------
@@ -25,61 +25,62 @@ The SRAM views are typical only, so the macro power and every total that include
      - Total (estimate)
    * - Full load (workload)
      - TT
-     - 7.638
-     - 7.900
-     - 7.365
-     - 22.904
+     - 7.184
+     - 7.982
+     - 7.287
+     - 22.453
      - 19.745
-     - 42.649
+     - 42.198
    * - Half load
      - TT
-     - 5.473
-     - 4.612
-     - 3.631
-     - 13.716
+     - 4.987
+     - 4.652
+     - 3.591
+     - 13.230
      - 19.739
-     - 33.455
+     - 32.969
    * - Idle
      - TT
-     - 2.401
-     - 0.942
-     - 0.146
-     - 3.489
+     - 1.786
+     - 0.943
+     - 0.145
+     - 2.874
      - 19.732
-     - 23.221
+     - 22.606
    * - Full load (workload)
      - FF
-     - 10.383
-     - 10.273
-     - 9.755
-     - 30.409
+     - 9.767
+     - 10.377
+     - 9.652
+     - 29.795
      - 19.745
-     - 50.154
+     - 49.541
    * - Half load
      - FF
-     - 7.442
-     - 5.974
-     - 4.769
-     - 18.185
+     - 6.780
+     - 6.026
+     - 4.718
+     - 17.523
      - 19.739
-     - 37.924
+     - 37.262
    * - Idle
      - FF
-     - 3.251
-     - 1.181
+     - 2.402
+     - 1.182
      - 0.092
-     - 4.524
+     - 3.675
      - 19.732
-     - 24.256
+     - 23.408
 
-The specification's limits are judged on standard-cell power at TT. From the same run::
+Leakage is included in the groups and is 0.160, 0.163 and 0.207 mW at TT and 0.097 to 0.127 mW at FF. The ratios from the same log::
 
     power: mW             clock  registers  combinational   cells  leakage  macros*  total*
-    power: TT workload    7.638      7.900          7.365  22.904    0.159   19.745  42.649
-    power: TT half_load   5.473      4.612          3.631  13.716    0.162   19.739  33.455
-    power: TT idle        2.401      0.942          0.146   3.489    0.207   19.732  23.221
-    POWER FAIL idle / workload 15.2%, limit 15%
-    POWER PASS half_load / workload 59.9%, limit 60%
+    power: TT workload    7.184      7.982          7.287  22.453    0.160   19.745  42.198
+    power: TT half_load   4.987      4.652          3.591  13.230    0.163   19.739  32.969
+    power: TT idle        1.786      0.943          0.145   2.874    0.207   19.732  22.606
+    power: * estimate, from the typical-only SRAM views
+    POWER PASS idle / workload 12.8%, limit 15%
+    POWER PASS half_load / workload 58.9%, limit 60%
 
 .. list-table::
    :header-rows: 1
@@ -89,42 +90,15 @@ The specification's limits are judged on standard-cell power at TT. From the sam
      - Limit
      - Result
    * - Idle against full load
-     - 15.2% (3.489 of 22.904 mW)
+     - 12.8% (2.874 of 22.453 mW)
      - 15%
-     - missed
+     - met
    * - Half load against full load
-     - 59.9% (13.716 of 22.904 mW)
+     - 58.9% (13.230 of 22.453 mW)
      - 60%
      - met
 
-These are the figures that the own check reports, and the idle figures equal those in signoff/pending from the earlier run. Clock power is 69% of the idle figure.
-
-Corner for the level above
---------------------------
-
-The level above should budget the block at FF. The kit has three corners: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. Supply and heat for the 128 units are budgeted at the highest power the block can draw, and FF gives the highest standard-cell power in every run. Its full-load total of 50.2 mW (estimate) is the figure to budget. Its higher voltage raises switching and internal power by about a third over TT at full load. SS leaks seven to eight times as much as TT because of its temperature, but that does not make up for its lower voltage.
-
-.. list-table:: Standard-cell power in mW, leakage in parentheses
-   :header-rows: 1
-
-   * - Run
-     - SS
-     - TT
-     - FF
-   * - Full load
-     - 19.837 (1.204)
-     - 22.904 (0.159)
-     - 30.409 (0.097)
-   * - Half load
-     - 12.318 (1.227)
-     - 13.716 (0.162)
-     - 18.185 (0.099)
-   * - Idle
-     - 4.188 (1.507)
-     - 3.489 (0.207)
-     - 4.524 (0.127)
-
-No corner of the kit combines fast devices with a high temperature, so the FF figures carry leakage at 0 C. Leakage at a hot fast die is not covered, but at SS and 100 C it stays at 1.2 to 1.5 mW.
+The clock network is 62% of the idle figure. The previous block, commit 98573a9, missed the idle limit at 15.2% by the same method, and the difference lies in the clock network, which drew 2.401 mW at idle there. The sign-off command's own power check on the workload window of this netlist reports 7.185 mW for the clock network, 7.997 mW for registers and 7.286 mW combinational at TT. Its total of 58.7 mW (estimate) is higher, because its macro figure adds the per-macro powers of the sign-off limits to those of the views.
 
 Activity windows
 ----------------
@@ -151,27 +125,29 @@ Each run prints its window, and the power is averaged over it. Workload and half
      - 4,000
      - reset to cycle 103 and the 35 cycles after it
 
-The workload job has 8 passes at W = 256, which take 24.15 cycles per pass and unit of W (about 6,180 cycles a pass). Each pass is a down reduction of about 2,050 cycles, in which weight words arrive and no partials move, followed by a sweep of 4,128 cycles (86 column groups of 48 cycles) with 336 partial-sum reads and 336 writes per 1,000 cycles. The first 4,156 cycles of the window hold the load of the first weight tiles and the first down reduction, and the last pass writes BF16 results, so half as many words. Five whole pass periods in the middle of the job, from about the start of the second sweep to the start of the seventh (31,095 to 61,990 ns, 30,895 cycles), give 23.093 mW of standard-cell power at TT. That is 0.8% above the whole window, so the job's start and end barely move the figure. At that figure the idle ratio would be 15.1%.
+The workload job has 8 passes at W = 256 and runs at 24.15 cycles per pass and unit of W. Every pass is a down reduction of about 2,050 cycles, in which weight words arrive and no partials move, followed by a sweep of 4,128 cycles with 336 partial-sum reads and 336 writes per 1,000 cycles. The window holds the whole job, so it averages these phases in the proportion that every job at this width repeats. Only the first 4,156 cycles (the first weight tiles and down reduction) and the last pass, which writes BF16 and so half as many words, differ from the steady pattern. On the netlist of 98573a9, five whole pass periods in the middle of the job gave 0.8% more standard-cell power than the whole window. That check was not repeated on this netlist.
 
-Half load runs the same job with every stream at half the rate the lanes need. The sweeps keep their full rate, the down reductions stretch while the lanes wait for operands, and the job takes 2.06 times the workload's cycles. Idle power is steady, since the last 3,000 cycles of its window give the same 3.489 mW.
+Half load runs the same job with every stream at half the rate the lanes need. The sweeps keep their full rate, the down reductions stretch while the lanes wait for operands, and the job takes 2.06 times the workload's cycles. The window again covers the whole job, so the ratio compares the same work done at the two rates.
 
-The cycle counts and port transfers were counted in an RTL simulation of the same three runs (trial script not kept), which printed the same windows as the netlist. The two shorter windows were measured with the same netlist, SPEF and report script at TT, each window given to scripts/power/ledger_power_top.sv as plusargs.
+Idle has both clocks running, resets released and no valid operand or ring traffic, which is the state of a unit waiting for its next job. Its window starts once the core has left reset, so none of the reset activity is counted. On 98573a9 the last 3,000 cycles of this window gave the same power as the whole, and this was not repeated either.
+
+The cycle counts within the windows come from an RTL simulation of the three runs, which printed the same windows as these netlist runs. Between 98573a9 and fef59fe the RTL changed only for its assertions.
 
 Macros
 ------
 
-The four fakeram views give every macro the same 1.345 pJ on each clock edge and 128.9 uW of leakage, whatever its size and access rate. The macro clocks are not gated, so each macro draws 2.82 mW in every run (2.83 mW for the gradient buffer at full load), and the seven draw 19.7 mW. There is no FF view, so the FF rows carry the typical macro figure unchanged. For static IR drop the specification counts 3 mW for each 256x128 macro and 1.5 mW for each other macro, below the 2.82 mW of the views for the three smaller macros.
+The four fakeram views give every macro the same energy on each clock edge and the same leakage, whatever its size and access rate. The macro clocks are not gated, so each macro draws 2.82 mW in every run (2.83 mW for the gradient buffer at full load), and the seven draw 19.7 mW. There is no FF view, so the FF rows carry the typical macro figure unchanged.
+
+Corner for the level above
+--------------------------
+
+The level above should budget the block at FF, which gives the highest standard-cell power in every run. Its full-load total of 49.5 mW (estimate) is the figure to budget, with 29.8 mW of it in standard cells, about a third above TT because of the higher supply. The FF corner is at 0 C, so its leakage (0.097 mW at full load) does not cover a hot fast die. The own check measures TT and FF only, and SS was not run on this netlist.
 
 Run time and limits of the method
 ---------------------------------
 
-The run with three corners took 1,486 s while other jobs ran on the machine (623 s for the workload, 787 s for half load and 72 s for idle), with the gate-level testbench already built. `make power-ratio-bad` then ran the script at TT and FF on the same netlist and SPEF, with the core clock constrained at 100 ps. It took 1,524 s, of which 305 s built the testbench with four threads, and the check failed as required::
-
-    POWER FAIL idle / workload 62.9%, limit 15%
-    POWER FAIL half_load / workload 82.3%, limit 60%
-
-The figures have these limits:
+The check built the gate-level testbench in 203 s and took 381 s for the workload, 438 s for half load and 59 s for idle. The figures have these limits:
 
 * Activity comes from a simulation without cell delays, so glitch power is left out.
-* 1,200 of 253,168 pins (0.5%) get no activity from the dump or a clock.
-* Half load meets its limit by 0.1 point.
+* 1,200 of 237,504 pins (0.5%) get no activity from the dump or a clock.
+* Half load meets its limit by 1.1 points.

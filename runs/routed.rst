@@ -161,3 +161,45 @@ The sign-off run (excerpt in runs/excerpts/signoff_a6a6df5.txt) ended SIGNOFF FA
 Diagnosis. The register that differs is the head of scan chain 12 and so a port register. Its clock pin was on gen_lane[1].u_lane.multiply_clk (behind the multiply gate) in 4_place and on a leaf of gen_lane[1].u_lane.issued_clk in 5_1_cts_tree: the port pass of flow/cts.tcl moved it to a leaf of the same outermost gate (u_lane_gate) but of another inner gate, since it compared only the balancing point. The register then loaded on the issued enable instead of the multiply enable. The clock slew miss is a port register that flow/clock_ports.tcl moved straight onto the mid-tree net clknet_2_3_0_clk_registers at an estimate of 63.8 ps at SS; routed, it read 70.1 ps at TT. The scan-wire slews are QN to SI nets made long by the chain order of flow/scan_order.tcl, estimated under the limit at global route and 12 to 17% over it once routed.
 
 Fixes (commit f7bf695): a register moves only to a leaf with the same list of clock gates, and scripts/gate_domains.tcl, run in the cts stage, compares each clock pin's list of gates between 4_place and 5_cts and fails the stage on any difference; on the database of this run it reported exactly the moved register. A late port register may take a BUFx4 of its own beside it, driven from a level higher in the tree, and a straight move must estimate under 50 ps of slew. repair_design at global route keeps 20% of the slew limit in hand. On a scratch run of the new tree (flow/cts.tcl of f7bf695 from the same placed database, then flow/clock_ports.tcl), the buffered option brought u_ingress.op_link_up_reg from +96.8 to -1.7 ps and u_ingress.gen_stream[0].credit_reg from +84.4 to -2.4 ps of the clk mean (placement parasitics, SS); u_ingress.gen_stream[1] and [3].credit_reg stayed at +73.0 and +82.9 ps, as no level that the script tried came nearer the mean within the slew limit. That session was stopped by a 15-minute time-out after eight of the thirteen late registers, as each trial re-estimates the whole block; a full run of it has not been made. No routed block has been built from f7bf695 yet.
+
+Global routes of commits b25efc2 and 9460fad (builds stopped)
+---------------------------------------------------------------
+
+Both builds ran from the placed database of the a6a6df5 flow (synthesis to placement, 7 minutes at eight threads) and were stopped once global routing had shown the cause of a miss. The timing figures come from flow/report.tcl on 6_1_global_route.odb in scratch folders.
+
+Commit b25efc2 gave flow/clock_ports.tcl a reach of 120 um, so that stream credit registers 1 and 3, which sit 105 and 108 um from the level above their leaf, could climb. All 13 late port registers came within 17 ps of the clk mean at placement, through ten port buffers. Global routing then missed setup at SS::
+
+    corner       setup ps       TNS ps
+    slow            -33.3      -1427.0
+    clk        slow    mean 416.7 ps, port registers at most 41.1 ps off
+
+All 91 failing paths ran from u_ingress.gen_stream[0].u_fifo.head_valid_reg to u_ingress.stream_data[*]_reg through five hold buffers (160 ps at SS) between QN and an inverter that also feeds the grant registers. Those buffers were needed, since u_ingress.gen_stream[0].grant[0]_reg, on the ungated register tree, was clocked 140 ps after the FIFO head register at FF and kept 7.8 ps of hold. Before the port moves (5_1_cts_tree.odb, placement parasitics) its clock arrived at 509.6 ps at SS, and after them at 577.8 ps. The stage driven by clknet_1_1_0_clk_registers had grown from 41.7 to 80.2 ps, because six port buffers, each placed at its register with up to 120 um of wire, and one straight move hung on that level-1 net. The script checked the slew only at the moved register.
+
+Commit 60b8d36 moved timing repair after the tree into flow/cts_repair.tcl, after the port moves, so that hold buffers are sized for the final arrivals. Commit 9460fad kept a move only while the other loads of its level stay within 10 ps of their arrival before any move, and let later registers share a buffer already placed. At global route that build still missed setup by 5.8 ps on 15 of the same paths, and the six partial-sum port registers, which found no level left within the bound, went to the root level at 34 to 45 ps before the mean at placement and 60.8 ps off at SS at global route.
+
+Commit fef59fe places each port buffer halfway between the level's driver and the register. Placed at its driver, a buffer drove up to 120 um of M5 at 60 to 107 ps of slew at the register, and placed at the register, its wire slowed the level's other loads by about 9 ps. Halfway, each move cost the level 4 to 5 ps and left 25 to 46 ps of slew. The same commit reads the SDC again in flow/cts_repair.tcl, flow/global_route.tcl and flow/eco.tcl once the wires are known, because the input budgets take their reference register (the one nearest the clk mean) when the SDC is read. flow/report.tcl had read the SDC before estimating the global routes and reported input hold misses of up to 26.3 ps at SS that the same database does not have when the wires come first (commit 710eea7).
+
+Routed block of commit fef59fe
+------------------------------
+
+One `make signoff SIGNOFF_FLAGS=--record THREADS=8` on commit fef59fe (2026-12-22), from the placed database that the same build folder held since 18:09: the clock tree with the port moves and the repair after them 41 minutes (20:21 to 21:02), global route 8, detailed route 81 (peak 24.5 GB, 0 violations), ECO, finish and the eight view sessions 14, and the sign-off run 13.
+
+flow/clock_ports.tcl moved the 11 late port registers to between -1.3 and +13.2 ps of the clk mean at placement, through eight port buffers, three of them shared. Timing repair after the moves put 3,693 hold buffers in the tree stage and 841 more at global route (2,872 and 1,401 on a6a6df5). flow/report.tcl on the global routes (commit 710eea7, in a scratch copy of the same stages at four threads) read::
+
+    corner       setup ps       TNS ps    hold ps       TNS ps
+    slow              0.6          0.0        8.6          0.0
+    typical         152.4          0.0       12.7          0.0
+    fast            195.9          0.0        7.6          0.0
+    clk        slow    mean 413.6 ps, port registers at most 46.5 ps off (u_ingress.gen_stream[3].u_fifo.gen_entry[0].value[102]_reg)
+
+The ECO stage read setup -25.4 / +142.0 / +189.3 ps and hold -9.2 / -1.6 / -1.5 ps at SS / TT / FF on the routed block, and five threshold swaps brought hold to +4.3 / +6.7 / +1.5 ps. The sign-off run ended SIGNOFF FAIL on three groups, and 26 passed, among them equiv, rtl, gatesim, power and ir, which had failed on a6a6df5:
+
+- slack: setup at SS -25.4 ps, 27 of 27,393 endpoints, worst u_down_buffer.out_valid_reg/QN to u_ingress.stream_data[279]_reg/D; hold +1.48 ps at FF.
+- electrical: 79 pins over the 0.32 ns slew limit at SS, worst _86567_/A2 at 0.518 ns (0.583 ns at FF).
+- clocks: the port skew passes at every corner (43.7 ps at SS on u_ingress.gen_stream[3].u_fifo.gen_entry[0].value[102]_reg, 0 of 428 over), so the pending row had to go. The clock-pin slew is 42.3 ps at TT.
+
+Both misses are one net. The failing paths pass place2560 (BUFx24, 90 loads, 115 fF), and at SS the AO31x2 after it took 245.6 ps, almost all of it wire delay to its input, with 0.52 ns of slew at the far loads. Its global routes had kept the net within the slew limit, so the repair at global route left it alone.
+
+An electrical repair on the routed database was tried as a new stage between detailed routing and the ECO, in a session of its own: extraction with the kit's rules, the SDC read after the SPEF, repair_design with a 20% slew margin inside an incremental global route, and the wires of every net whose pins or cells had changed destroyed before detailed_route. repair_design found 6 slew violations and inserted 8 buffers in 6 nets, and 34 nets changed. The router then ran pin access (2 minutes 47) and track assignment over the whole block, reported 748,301 violations from 30% of its first pass on, and was at 50% after 11 minutes with 29.1 GB in use, above the full route's peak. The session was stopped there, and the stage was not committed. The sign-off run was then repeated on the unchanged database of fef59fe with the setup and slew misses listed in signoff/pending and the rows of the port skew and idle power removed.
+
+The repeated run (`make signoff SIGNOFF_FLAGS=--record THREADS=8`, every flow stage unchanged, 23:22 to 23:51) ended SIGNOFF OPEN: 27 groups pass, and slack and electrical stay open under their rows in signoff/pending (runs/excerpts/signoff_fef59fe.txt). Every own check passes: 16 of 16 chains flush, 0 of 450 reset samples unknown, the worst region density 54.8%, SLVT 14.86% of cells, and the idle and half-load power at 12.8% and 58.9% of full load (runs/power.rst).

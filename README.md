@@ -4,27 +4,28 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from the routed block of commit 98573a9, the last one whose final netlist passes every function check: its sign-off run ended SIGNOFF OPEN on hold at FF (at most 0.42 ps short on four op_data paths) and on two scan-port registers' clock arrival, and the idle power ratio missed by 0.2 points (runs/routed.rst, section of 98573a9; the power ratios from `make signoff` on b73b49e, whose final netlist is the same file). The newer routed block of commit a6a6df5 (the clock tree of runs/clock_tree.rst, 2,872 + 1,401 hold buffers against 8,938 + 1,961) met setup (+1.8 ps) and hold (+1.3 ps) at every corner, but its sign-off run ended SIGNOFF FAIL: the flow's clock tree had moved one register across a clock gate, so equivalence, gate-level simulation and the power checks fail, and it missed a clock slew, the port skew of three registers and eight scan-wire slews (runs/routed.rst, section of a6a6df5). Commit f7bf695 fixes the cause and adds a stage check for it; no routed block has been built from it yet. The power and IR figures rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from the routed block of commit fef59fe (runs/routed.rst, section of fef59fe), built by one `make signoff SIGNOFF_FLAGS=--record THREADS=8` and signed off again on the same database with the pending list of this commit. The sign-off run misses two items, both on one net: setup at SS by 25.4 ps and the slew limit at 79 loads of place2560, a 90-load buffer in u_ingress whose routed wire came out far slower than its global route. Function, equivalence, gate-level simulation, port skew, clock slew, power, IR and DRC pass, and so do the own checks, with the idle power at 12.8% of full load. The power and IR figures rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | setup met: +1.6 ps at SS, +121.1 ps at TT, +181.2 ps at FF | runs/routed.rst |
-| Scan shift clock | 100 MHz | setup met: +821.1 ps at SS | runs/routed.rst |
-| Hold | no violation at any corner | met at SS and TT; **missed** at FF by 0.42 ps on 4 endpoints | runs/routed.rst |
-| Port registers | within 50 ps of the clk mean | **missed** by two registers of scan chain 14: 103.8 ps at SS | runs/routed.rst |
-| Clock-pin slew | at most 60 ps at TT | 38.8 ps | runs/routed.rst |
+| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | **missed at SS** by 25.4 ps on 27 endpoints through one net; +145.4 ps at TT, +191.9 ps at FF | runs/routed.rst, fef59fe |
+| Scan shift clock | 100 MHz | setup met: +821.2 ps at SS | runs/worst_paths.txt, fef59fe |
+| Hold | no violation at any corner | met: +4.7 ps at SS, +9.8 ps at TT, +1.5 ps at FF | runs/worst_paths.txt, fef59fe |
+| Port registers | within 50 ps of the clk mean | met: 43.7 ps at SS, 27.8 at TT, 18.6 at FF, 0 of 428 over | runs/routed.rst, fef59fe |
+| Clock-pin slew | at most 60 ps at TT | 42.3 ps | runs/routed.rst, fef59fe |
+| Pin slew | at most 0.32 ns | **missed** at 79 pins of one net, worst 0.518 ns at SS | runs/routed.rst, fef59fe |
 | Workload throughput | at most 25.0 cycles per pass per unit of W | 24.15 | runs/function.rst |
-| Bit-exact results | every partial and result word | 11 of 11 testbench runs pass on the RTL and on the synthesized and final netlists | runs/function.rst |
-| Reset without unknowns | no control output unknown after reset | 0 of 450 samples on the final netlist, four-state Icarus | scripts/xcheck_reset.sh |
-| Cells | about 48,000 planned, at most 96,000 | 59,443 after synthesis, 74,013 routed | runs/routed.rst |
+| Bit-exact results | every partial and result word | every testbench run passes on the RTL and on the final netlist (signoff gatesim, 22 of 22 items) | runs/routed.rst, fef59fe |
+| Reset without unknowns | no control output unknown after reset | 0 of 450 samples on the final netlist, four-state Icarus | scripts/xcheck_reset.sh, fef59fe |
+| Cells | about 48,000 planned, at most 96,000 | 59,443 after synthesis, 66,180 routed | runs/routed.rst, fef59fe |
 | Outline | rectangle 2:1 from 53% utilization | die 241.92 x 122.04 um, core 239.76 x 119.88 um, 53.1% at floorplan | doc/specification.rst |
-| Region density | at most 65% | 57.9% worst (north strip), 61.8% utilization routed | scripts/check_floorplan.tcl |
-| Static IR drop | at most 2% per rail | 0.87% (estimate: macro power from the specification) | runs/routed.rst |
-| DRC and connectivity | no marker, every pin on its net | no judged marker in 65 windows; connectivity matches | runs/routed.rst |
-| SLVT share | at most 28% of cells | 13.29% | scripts/slvt_share.tcl |
-| Idle power | at most 15% of full load | **missed**: 15.2% (3.489 of 22.904 mW in standard cells, estimate) | scripts/power_ratio.sh |
-| Half-load power | at most 60% of full load | 59.9% (13.716 mW, estimate) | scripts/power_ratio.sh |
-| Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 of 16 flush on the final netlist at the shift period | scripts/scan_flush.sh |
+| Region density | at most 65% | 54.8% worst (north strip), 59.8% utilization routed | scripts/check_floorplan.tcl, fef59fe |
+| Static IR drop | at most 2% per rail | 0.86% (6.05 mV, estimate: macro power from the specification) | runs/routed.rst, fef59fe |
+| DRC and connectivity | no marker, every pin on its net | drc, routing and lvs groups pass | runs/routed.rst, fef59fe |
+| SLVT share | at most 28% of cells | 14.86% | scripts/slvt_share.tcl, fef59fe |
+| Idle power | at most 15% of full load | 12.8% (2.874 of 22.453 mW in standard cells at TT, estimate) | runs/power.rst, fef59fe |
+| Half-load power | at most 60% of full load | 58.9% (13.230 mW at TT, estimate) | runs/power.rst, fef59fe |
+| Scan chains | 16 chains, 15 on clk and 1 on ring_clk | 16 of 16 flush on the final netlist at the shift period | scripts/scan_flush.sh, fef59fe |
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, with 3 survivors that reach no output (run of a6a6df5) | runs/function.rst |
 
@@ -32,17 +33,14 @@ The design is **not signed off**, and release 1.0 has not been made. The figures
 
 RTL freeze is declared at commit 7ffc462. From there the outline in doc/specification.rst is fixed, and later RTL changes need a reason from a report, a review or a failing test. Coverage is part of `make ci`.
 
-Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, global and detailed routing, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks.
+Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, global and detailed routing, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. On the block of fef59fe the port-register skew, the idle-power ratio and hold at FF, the earlier misses, are met, and their pending rows are gone.
 
-Open:
+Open (signoff/pending):
 
-- The next routed block. The flow of commit f7bf695 (register moves kept within their clock gates and checked by scripts/gate_domains.tcl, port-register buffers, 20% slew margin at global route) has run through the tree only, on a scratch build; detailed routing, sign-off and the own checks are still to run on it. Until then the function failures of the a6a6df5 block (equiv, rtl, gatesim, power, ir) and its clock and scan-wire slews stand as that run's result and are not in signoff/pending.
-- Port-register skew (signoff/pending): on the a6a6df5 block u_ingress.op_link_up_reg arrives 83 ps (SS) after the clk mean against 50, and two ingress credit registers are over at SS; the scan-chain heads and tails that missed on 98573a9 are within limit.
-- Idle power (signoff/pending): 15.2% of full load on 98573a9 against 15%; the a6a6df5 block, whose balancing delay sits behind the clock gates, could not be measured.
-- Hold at FF: missed by 0.42 ps on 98573a9, met (+1.3 ps) on a6a6df5.
-- The hand-off views (`make views`) and their read-back (runs/handoff.rst) were built for 98573a9 and for a6a6df5; the views of a block that has not passed sign-off are not a release.
+- Setup at SS, -25.4 ps on 27 endpoints, and the slew at 79 pins, worst 0.518 ns against 0.32. All of them pass the net of place2560 (BUFx24, 90 loads, 115 fF in u_ingress), whose routed wire is about 200 ps slower at its far loads than its global route. Setup was +0.6 ps at global route. An electrical repair on the extracted wires with an incremental reroute (8 buffers on 6 nets) was tried and stopped, because the router then worked on the whole block (748,301 violations halfway through its first pass, 29 GB). No such stage is in the flow.
+- Release 1.0, which waits for a block without these misses. The hand-off views of fef59fe and their read-back are in runs/handoff.rst, and they come from a block that is not signed off.
 
-Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell.
+Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block. The Liberty models of build/views are optimistic against the sign-off run, by 9.4 to 42.5 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out (runs/handoff.rst), so the level above must add them.
 
 ## Use
 
