@@ -52,7 +52,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 
+# data nets whose loads still see more than 200 ps of slew get a buffer for each group of
+# their loads (flow/split_loads.tcl), so that a routed wire 60% slower than its global
+# route still meets the limit of 320 ps
 estimate_parasitics -global_routing
+source flow/split_loads.tcl
+global_route -start_incremental
+set split_buffers [split_loads $reports/6_1_split_loads.txt]
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_split.rpt
+estimate_parasitics -global_routing
+split_report $reports/6_1_split_loads.txt $split_buffers
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # both sides of the reset bypass, as in the tree
 unset_case_analysis [get_ports scan_mode]
@@ -64,6 +76,7 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion_re
 
 check_placement -verbose
 estimate_parasitics -global_routing
+split_report $reports/6_1_split_loads.txt $split_buffers
 report_worst_slack -max
 report_worst_slack -min
 
