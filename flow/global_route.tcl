@@ -43,6 +43,20 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# data nets whose loads see more than 200 ps of slew get a buffer for each group of their
+# loads (flow/split_loads.tcl), so that a routed wire 60% slower than its global route
+# still meets the limit of 320 ps. The block is then routed again from the start: made
+# inside global_route -start_incremental, the new nets left the estimator inconsistent
+# (EST-0104 in the next repair_timing)
+source flow/split_loads.tcl
+set split_buffers [split_loads $reports/6_1_split_loads.txt]
+global_connect
+detailed_placement
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/6_1_congestion_split.rpt
+estimate_parasitics -global_routing
+split_report $reports/6_1_split_loads.txt $split_buffers
+
 # electrical and timing repair on the global routes, each followed by legalization
 # and a reroute of the nets that moved; the routed slew of long scan wires (QN to SI) read
 # up to 17% above the estimate of the global routes (0.376 ns against the limit of 0.32 at
@@ -52,19 +66,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 
-# data nets whose loads still see more than 200 ps of slew get a buffer for each group of
-# their loads (flow/split_loads.tcl), so that a routed wire 60% slower than its global
-# route still meets the limit of 320 ps
 estimate_parasitics -global_routing
-source flow/split_loads.tcl
-global_route -start_incremental
-set split_buffers [split_loads $reports/6_1_split_loads.txt]
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_split.rpt
-estimate_parasitics -global_routing
-split_report $reports/6_1_split_loads.txt $split_buffers
-
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # both sides of the reset bypass, as in the tree
 unset_case_analysis [get_ports scan_mode]
