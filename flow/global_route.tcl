@@ -12,7 +12,7 @@ set hold_margin 8
 set setup_margin 0
 
 source flow/corners.tcl
-read_db $build/5_cts.odb
+read_db $build/5_3_split.odb
 set ::clock_tree_built 1
 read_sdc constraints/ledger_mlpb_func.sdc
 
@@ -43,19 +43,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# data nets whose loads see more than 200 ps of slew get a buffer for each group of their
-# loads (flow/split_loads.tcl), so that a routed wire 60% slower than its global route
-# still meets the limit of 320 ps. The block is then routed again from the start: made
-# inside global_route -start_incremental, the new nets left the estimator inconsistent
-# (EST-0104 in the next repair_timing)
-source flow/split_loads.tcl
-set split_buffers [split_loads $reports/6_1_split_loads.txt]
-global_connect
-detailed_placement
-global_route -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports/6_1_congestion_split.rpt
-estimate_parasitics -global_routing
-split_report $reports/6_1_split_loads.txt $split_buffers
+# the load groups of flow/split_loads.tcl, on these global routes
+source flow/split_procs.tcl
+set split_buffers [split_buffers]
+split_report $reports/6_1_split_loads.txt $split_buffers "global routes before repair"
 
 # electrical and timing repair on the global routes, each followed by legalization
 # and a reroute of the nets that moved; the routed slew of long scan wires (QN to SI) read
@@ -78,7 +69,7 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion_re
 
 check_placement -verbose
 estimate_parasitics -global_routing
-split_report $reports/6_1_split_loads.txt $split_buffers
+split_report $reports/6_1_split_loads.txt $split_buffers "global routes after repair"
 report_worst_slack -max
 report_worst_slack -min
 
