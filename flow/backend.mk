@@ -19,7 +19,7 @@ cts: place
 	$(call stage,cts,$(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_ports.tcl flow/cts_repair.tcl flow/corners.tcl scripts/gate_domains.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/cts.tcl && $(openroad) flow/clock_ports.tcl && $(openroad) flow/cts_repair.tcl && $(gate_domains); })
 
 global-route: cts
-	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/split_loads.tcl flow/split_procs.tcl flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,$(openroad) flow/split_loads.tcl && $(openroad) flow/global_route.tcl)
+	$(call stage,global_route,$(FLOW_BUILD)/5_cts.odb flow/split_loads.tcl flow/split_procs.tcl flow/global_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,placement,{ $(openroad) flow/split_loads.tcl && $(openroad) flow/global_route.tcl; })
 
 route: global-route
 	$(call stage,route,$(FLOW_BUILD)/6_1_global_route.odb flow/route.tcl flow/corners.tcl,placement,$(openroad) flow/route.tcl)
