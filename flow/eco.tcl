@@ -11,6 +11,9 @@ set setup_guard 25.0
 set swap_rounds 6
 set rcx_rules $platform_dir/rcx_patterns.rules
 set slower {SL L L R}
+set faster {R L L SL}
+set slew_limit 320.0
+set slew_target 304.0
 
 # all three corners, since the hold misses differ between them
 suppress_message STA 1140
@@ -60,15 +63,15 @@ foreach corner {slow typical fast} {
 }
 report_checks -path_delay max -corner slow -digits 1 > $reports/6_eco_before_setup.rpt
 
-proc slower_master {inst} {
+proc other_master {inst order} {
     set master [get_property $inst ref_name]
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master all stem vt]} {
         return ""
     }
-    if {![dict exists $::slower $vt]} {
+    if {![dict exists $order $vt]} {
         return ""
     }
-    set next [dict get $::slower $vt]
+    set next [dict get $order $vt]
     # from the slow corner's libraries, which the netlist is linked to
     set cell [get_lib_cells -quiet *_SS_*/$stem$next]
     if {[llength $cell] != 1} {
@@ -79,7 +82,8 @@ proc slower_master {inst} {
 
 proc setup_room {inst} {
     set room 1e9
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_clock]} continue
         set slack [get_property $pin slack_max]
         if {$slack ne "INF" && $slack < $room} {
             set room $slack
@@ -88,9 +92,51 @@ proc setup_room {inst} {
     return $room
 }
 
-# cells on each failing path, from its launching register to the cell before the
-# endpoint, take the next slower threshold while their outputs keep setup_guard ps
+# slew: the driver of every net with a load above slew_target ps takes the next faster
+# threshold while its loads keep hold_margin ps of hold. The routed QN-to-SI wires of scan
+# flops came out 30 to 40 ps above their global routes
 set swapped {}
+set slew_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $slew_target} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set slew_nets [get_full_name $net] 1 }
+    }
+}
+set count 0
+foreach name [dict keys $slew_nets] {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1 || [[lindex $driver 0] is_top_level_port]} continue
+    set inst [[lindex $driver 0] instance]
+    set cell [other_master $inst $faster]
+    if {$cell eq ""} continue
+    set master [get_property $inst ref_name]
+    replace_cell $inst $cell
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set hold 1e9
+    foreach load $loads {
+        set slack [get_property $load slack_min]
+        if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+    }
+    if {$hold < $hold_margin} {
+        replace_cell $inst [get_lib_cells -quiet *_SS_*/$master]
+        continue
+    }
+    dict set swapped [get_full_name $inst] $master
+    incr count
+}
+puts "eco: slew, [dict size $slew_nets] nets above $slew_target ps, $count drivers swapped"
+set slew_over 0
+set slew_worst 0.0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    set slew_worst [expr {max($slew_worst, $slew)}]
+    if {$slew > $slew_limit} { incr slew_over }
+}
+puts [format "eco: slew, worst input pin now %.1f ps, %d over %.0f ps" $slew_worst $slew_over $slew_limit]
+
+# cells on each failing path, from its launching register to the capturing one, take the
+# next slower threshold while every pin but the clock keeps setup_guard ps
 for {set round 0} {$round < $swap_rounds} {incr round} {
     set ends {}
     foreach corner {fast typical slow} {
@@ -105,6 +151,12 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
                     lappend cells [get_full_name $inst]
                 }
             }
+            # the capturing register comes last: a scan input from a port has only its
+            # input buffer before the register, and a slower register holds its data longer
+            set end [[get_property [lindex [get_property $path points] end] pin] instance]
+            if {$end ne "NULL"} {
+                lappend cells [get_full_name $end]
+            }
             lappend ends $cells
         }
     }
@@ -113,7 +165,7 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
         foreach name $cells {
             if {[dict exists $swapped $name]} continue
             set inst [get_cells $name]
-            set cell [slower_master $inst]
+            set cell [other_master $inst $::slower]
             if {$cell eq "" || [setup_room $inst] < $setup_guard} continue
             dict set swapped $name [get_property $inst ref_name]
             replace_cell $inst $cell
@@ -135,6 +187,8 @@ report_checks -path_delay min -corner fast -digits 1 > $reports/6_eco_hold.rpt
 
 set file [open $reports/6_eco.txt w]
 puts $file [format "%-24s %10d" "cells swapped" [dict size $swapped]]
+puts $file [format "%-24s %10.1f" "slew worst ps" $slew_worst]
+puts $file [format "%-24s %10d" "slew pins over limit" $slew_over]
 foreach corner {slow typical fast} {
     puts $file [format "%-24s %10.1f" "setup $corner ps" [worst_path_slack max $corner]]
     puts $file [format "%-24s %10.1f" "hold $corner ps" [worst_path_slack min $corner]]
