@@ -148,6 +148,57 @@ The block of fef59fe carries 4,534 hold buffers against 12,437 on that of 98573a
 
 The hold buffers are needed far more at FF than at SS. At FF 1,496 endpoints have less hold slack than the delay of the buffers on their path, against 827 at SS, and the SRAM pins have the largest share (490 of 568). The worst hold slack through a hold buffer is +15.0 ps at SS and +1.5 ps at FF (u_preact_buffer.read_pointer[6]_reg to u_preact_buffer.u_sram.u_macro/addr_in[6], estimate), which is the FF hold figure of the sign-off run.
 
+Hold buffers after the load split
+---------------------------------
+
+The routed block of commit e0ed4f8 (build/flow/6_final.odb, after its threshold-swap ECO) was measured in the same way, with the SPEF of its sign-off run, one openroad session a corner at three threads. The script found 5,114 hold buffers, all BUFx2_ASAP7_75t_R, which are the 3,693 of the tree stage and the 1,421 of global route (RSZ-0032), on the worst hold paths of 3,672 endpoints. Outside the table, 30 buffers serve register paths into clock-gate enables (15 endpoints) and 9 sit on input paths that are not timed for hold. The SRAM row is an estimate, as before.
+
+.. list-table:: Commit e0ed4f8, routed, medians of the worst hold path per endpoint (ps, SS / FF)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Only this class
+     - Endpoints
+     - Skew
+     - Pessimism credit
+     - Derate part
+     - Nominal part
+   * - Input ports
+     - 765
+     - 765
+     - 432
+     - 42.8 / 18.1
+     - 0 / 0
+     - 56.8 / 30.6
+     - 0.8 / 0.4
+   * - Scan inputs (SI)
+     - 997
+     - 853
+     - 726
+     - 56.3 / 33.9
+     - 23.2 / 13.1
+     - 29.9 / 18.4
+     - 0.4 / 0.4
+   * - Register to register
+     - 2,585
+     - 1,892
+     - 1,935
+     - 64.5 / 37.8
+     - 24.1 / 13.3
+     - 32.0 / 19.3
+     - 9.7 / 5.6
+   * - SRAM pins (estimate)
+     - 1,484
+     - 869
+     - 564
+     - 95.1 / 60.2
+     - 22.3 / 12.8
+     - 30.7 / 21.3
+     - 43.4 / 26.8
+
+Against fef59fe the block carries 580 more hold buffers, all from global route and mostly on register-to-register paths (2,585 against 2,208) and input ports (765 against 605), while the endpoints behind hold buffers and the medians of skew, credit and derate are almost unchanged in every class. The median hold slack of the input ports rose from 53.9 to 79.7 ps at SS and from 16.0 to 21.4 ps at FF, and the worst hold slack through a hold buffer is +15.4 ps at SS and +1.1 ps at FF (u_gradient_control.sram_write_data[47]_reg to u_gradient_sram.u_macro/wd_in[47], estimate), which is the FF hold figure of the sign-off run. Hold repair at global route started from 948 failing endpoints (worst -52.3 ps at u_ingress.stream_data[441]_reg/D), and a separate session at FF on the same database found a split buffer on the worst hold path of only 97 of the 2,073 endpoints behind a global-route hold buffer, so the data does not tie most of the new buffers to the split buffers themselves, and the global-route log of fef59fe, which would show where its repair started, is no longer in the build.
+
 Clock tree and scan order for hold
 ----------------------------------
 

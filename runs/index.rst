@@ -106,5 +106,23 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,167
+   * - :doc:`routed`, load split at global route, sign-off FAIL (3 pins over the slew limit)
+     - f5858c7
+     - sign-off
+     - +23.7
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 10,222
+   * - :doc:`routed`, slew and hold ECO by threshold, SIGNOFF PASS
+     - e0ed4f8
+     - sign-off
+     - +23.7
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 10,222
 
-runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit fef59fe. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_fef59fe.txt its result lines. The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).
+runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit e0ed4f8, which passed. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_e0ed4f8.txt its result lines (runs/excerpts/signoff_f5858c7.txt those of the run before the ECO). The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).

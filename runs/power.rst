@@ -1,7 +1,7 @@
 Power of the routed block
 =========================
 
-The figures come from the final netlist of commit fef59fe (build/flow/6_final.v, the routed block of :doc:`routed`) and the parasitics extracted from build/flow/6_final.odb (build/views/ledger_mlpb.spef). That file holds the same extraction as the SPEF of each corner in the sign-off run of this database, from which it differs only in its date line, so both corners read it. They are the power-ratio own check of `make signoff`, which ran::
+The figures come from the final netlist of commit e0ed4f8 (build/flow/6_final.v, the routed block after its threshold-swap ECO) and the parasitics extracted from build/flow/6_final.odb (build/views/ledger_mlpb.spef). That file holds the same extraction as the SPEF of each corner in the sign-off run of this database, from which it differs only in its date line, so both corners read it. They are the power-ratio own check of `make signoff`, which ran::
 
     scripts/power_ratio.sh build/flow/6_final.v build/views/ledger_mlpb.spef
 
@@ -25,59 +25,59 @@ The SRAM views are typical only, so the macro power and every total that include
      - Total (estimate)
    * - Full load (workload)
      - TT
-     - 7.184
-     - 7.982
-     - 7.287
-     - 22.453
+     - 7.179
+     - 7.978
+     - 7.330
+     - 22.487
      - 19.745
-     - 42.198
+     - 42.232
    * - Half load
      - TT
-     - 4.987
-     - 4.652
-     - 3.591
-     - 13.230
+     - 4.981
+     - 4.651
+     - 3.614
+     - 13.245
      - 19.739
-     - 32.969
+     - 32.984
    * - Idle
      - TT
-     - 1.786
+     - 1.784
      - 0.943
-     - 0.145
-     - 2.874
+     - 0.146
+     - 2.872
      - 19.732
-     - 22.606
+     - 22.605
    * - Full load (workload)
      - FF
-     - 9.767
-     - 10.377
-     - 9.652
-     - 29.795
+     - 9.759
+     - 10.369
+     - 9.694
+     - 29.823
      - 19.745
-     - 49.541
+     - 49.568
    * - Half load
      - FF
-     - 6.780
-     - 6.026
-     - 4.718
-     - 17.523
+     - 6.773
+     - 6.022
+     - 4.741
+     - 17.535
      - 19.739
-     - 37.262
+     - 37.274
    * - Idle
      - FF
-     - 2.402
+     - 2.400
      - 1.182
      - 0.092
-     - 3.675
+     - 3.674
      - 19.732
-     - 23.408
+     - 23.406
 
 Leakage is included in the groups and is 0.160, 0.163 and 0.207 mW at TT and 0.097 to 0.127 mW at FF. The ratios from the same log::
 
     power: mW             clock  registers  combinational   cells  leakage  macros*  total*
-    power: TT workload    7.184      7.982          7.287  22.453    0.160   19.745  42.198
-    power: TT half_load   4.987      4.652          3.591  13.230    0.163   19.739  32.969
-    power: TT idle        1.786      0.943          0.145   2.874    0.207   19.732  22.606
+    power: TT workload    7.179      7.978          7.330  22.487    0.160   19.745  42.232
+    power: TT half_load   4.981      4.651          3.614  13.245    0.163   19.739  32.984
+    power: TT idle        1.784      0.943          0.146   2.872    0.207   19.732  22.605
     power: * estimate, from the typical-only SRAM views
     POWER PASS idle / workload 12.8%, limit 15%
     POWER PASS half_load / workload 58.9%, limit 60%
@@ -90,15 +90,15 @@ Leakage is included in the groups and is 0.160, 0.163 and 0.207 mW at TT and 0.0
      - Limit
      - Result
    * - Idle against full load
-     - 12.8% (2.874 of 22.453 mW)
+     - 12.8% (2.872 of 22.487 mW)
      - 15%
      - met
    * - Half load against full load
-     - 58.9% (13.230 of 22.453 mW)
+     - 58.9% (13.245 of 22.487 mW)
      - 60%
      - met
 
-The clock network is 62% of the idle figure. The previous block, commit 98573a9, missed the idle limit at 15.2% by the same method, and the difference lies in the clock network, which drew 2.401 mW at idle there. The sign-off command's own power check on the workload window of this netlist reports 7.185 mW for the clock network, 7.997 mW for registers and 7.286 mW combinational at TT. Its total of 58.7 mW (estimate) is higher, because its macro figure adds the per-macro powers of the sign-off limits to those of the views.
+The clock network is 62% of the idle figure. Against the routed block of commit fef59fe, full-load standard-cell power at TT rose from 22.453 to 22.487 mW, with combinational power up from 7.287 to 7.330 mW and the clock network and registers slightly down, and both ratios are unchanged at 12.8% and 58.9%. Commit 98573a9 had missed the idle limit at 15.2% by the same method, with 2.401 mW in the clock network at idle. The sign-off command's own power check on the workload window of this netlist reports 7.179 mW for the clock network, 7.993 mW for registers and 7.330 mW combinational at TT. Its total of 58.8 mW (estimate) is higher, because its macro figure adds the per-macro powers of the sign-off limits to those of the views.
 
 Activity windows
 ----------------
@@ -131,23 +131,23 @@ Half load runs the same job with every stream at half the rate the lanes need. T
 
 Idle has both clocks running, resets released and no valid operand or ring traffic, which is the state of a unit waiting for its next job. Its window starts once the core has left reset, so none of the reset activity is counted. On 98573a9 the last 3,000 cycles of this window gave the same power as the whole, and this was not repeated either.
 
-The cycle counts within the windows come from an RTL simulation of the three runs, which printed the same windows as these netlist runs. Between 98573a9 and fef59fe the RTL changed only for its assertions.
+The cycle counts within the windows come from an RTL simulation of the three runs, which printed the same windows as these netlist runs. Between 98573a9 and fef59fe the RTL changed only for its assertions, and between fef59fe and e0ed4f8 the RTL, the testbench and the power scripts did not change.
 
 Macros
 ------
 
-The four fakeram views give every macro the same energy on each clock edge and the same leakage, whatever its size and access rate. The macro clocks are not gated, so each macro draws 2.82 mW in every run (2.83 mW for the gradient buffer at full load), and the seven draw 19.7 mW. There is no FF view, so the FF rows carry the typical macro figure unchanged.
+The four fakeram views give every macro the same energy on each clock edge and the same leakage, whatever its size and access rate. The macro clocks are not gated, so each macro draws 2.82 mW in every run (2.83 mW for the gradient buffer at full load), and the seven draw 19.7 mW, all of it an estimate. There is no FF view, so the FF rows carry the typical macro figure unchanged.
 
 Corner for the level above
 --------------------------
 
-The level above should budget the block at FF, which gives the highest standard-cell power in every run. Its full-load total of 49.5 mW (estimate) is the figure to budget, with 29.8 mW of it in standard cells, about a third above TT because of the higher supply. The FF corner is at 0 C, so its leakage (0.097 mW at full load) does not cover a hot fast die. The own check measures TT and FF only, and SS was not run on this netlist.
+The level above should budget the block at FF, which gives the highest standard-cell power in every run. Its full-load total of 49.6 mW (estimate) is the figure to budget, with 29.8 mW of it in standard cells, about a third above TT because of the higher supply. The FF corner is at 0 C, so its leakage (0.097 mW at full load) does not cover a hot fast die. The own check measures TT and FF only, and SS was not run on this netlist.
 
 Run time and limits of the method
 ---------------------------------
 
-The check built the gate-level testbench in 203 s and took 381 s for the workload, 438 s for half load and 59 s for idle. The figures have these limits:
+The check built the gate-level testbench in 232 s and took 339 s for the workload, 432 s for half load and 60 s for idle. The figures have these limits:
 
 * Activity comes from a simulation without cell delays, so glitch power is left out.
-* 1,200 of 237,504 pins (0.5%) get no activity from the dump or a clock.
+* 1,200 of 238,846 pins (0.5%) get no activity from the dump or a clock.
 * Half load meets its limit by 1.1 points.

@@ -6,7 +6,7 @@ Commit 98573a9 (RTL freeze at 7ffc462): flow/cts.tcl, flow/global_route.tcl and 
 .. image:: routed.png
    :width: 800
 
-The picture shows cells and signal wiring without the supply grid and fill. The lanes fill the south half, the weight pairs stand in the north corners and the pre-activation, table and gradient macros in the north strip, with M6 wiring over them.
+The picture, renewed with each routed block and now of commit e0ed4f8, shows cells and signal wiring without the supply grid and fill. The lanes fill the south half, the weight pairs stand in the north corners and the pre-activation, table and gradient macros in the north strip, with M6 wiring over them.
 
 Stages
 ------
@@ -203,3 +203,81 @@ Both misses are one net. The failing paths pass place2560 (BUFx24, 90 loads, 115
 An electrical repair on the routed database was tried as a new stage between detailed routing and the ECO, in a session of its own: extraction with the kit's rules, the SDC read after the SPEF, repair_design with a 20% slew margin inside an incremental global route, and the wires of every net whose pins or cells had changed destroyed before detailed_route. repair_design found 6 slew violations and inserted 8 buffers in 6 nets, and 34 nets changed. The router then ran pin access (2 minutes 47) and track assignment over the whole block, reported 748,301 violations from 30% of its first pass on, and was at 50% after 11 minutes with 29.1 GB in use, above the full route's peak. The session was stopped there, and the stage was not committed. The sign-off run was then repeated on the unchanged database of fef59fe with the setup and slew misses listed in signoff/pending and the rows of the port skew and idle power removed.
 
 The repeated run (`make signoff SIGNOFF_FLAGS=--record THREADS=8`, every flow stage unchanged, 23:22 to 23:51) ended SIGNOFF OPEN: 27 groups pass, and slack and electrical stay open under their rows in signoff/pending (runs/excerpts/signoff_fef59fe.txt). Every own check passes: 16 of 16 chains flush, 0 of 450 reset samples unknown, the worst region density 54.8%, SLVT 14.86% of cells, and the idle and half-load power at 12.8% and 58.9% of full load (runs/power.rst).
+
+Load split at global route, commit f5858c7
+------------------------------------------
+
+The slew and setup misses of fef59fe sat on a net that repair_design had not split. On the global routes of fef59fe the loads of net2560 (place2560, BUFx24, 90 loads) saw 300 ps of slew, above the 256 ps that the repair's 20% margin asks for, and repair_design left it there. Other nets with 48 to 102 loads read 190 to 243 ps on the global routes and 200 to 253 ps routed, while net2560 went from 300 to 518 ps, with 29.8 fF of wire against 12 to 14 fF on the others. A maximum fanout of 48 or 64 made things worse in two trials on the same global routes: repair_design put one BUFx2 ahead of each group of 48 or 64 loads and left those nets at 310 to 450 ps.
+
+flow/split_loads.tcl now routes the block globally once, groups the loads of every data net above 200 ps by location (at most 24 a group), puts a BUFx6f_ASAP7_75t_L at the centre of each group, and writes the legalized block as 5_3_split.odb, which flow/global_route.tcl routes again from the start. The threshold lets a routed wire come out 60% slower than its global route and still meet 320 ps. The split runs in a session of its own, because nets made in a session that already holds global routes left the estimator inconsistent (EST-0104 in the next repair, commits 771acd8 and b5ba911). The table is written to build/flow/reports/6_1_split_loads.txt::
+
+    # 42 nets split into 104 groups, each behind one BUFx6f_ASAP7_75t_L
+    # after the split, placement estimate: worst load slew of the groups 95.6 ps at gen_lane[1].u_lane.first_tag[28]_reg/SE
+    # global routes before repair: worst load slew of the groups 112.6 ps at gen_lane[1].u_lane.first_tag[23]_reg/SE
+    # data nets still above the threshold: 3
+
+The three nets left above the threshold read 200.3 to 216.0 ps on the new global routes. One `make signoff SIGNOFF_FLAGS=--record THREADS=8` on f5858c7 reused the placed block and the clock tree of fef59fe, whose inputs had not changed, and ran the global-route stage (16 minutes with the split), detailed route (80.5 minutes, peak 25.2 GB, 0 violations), ECO, finish and views (14 minutes) and the sign-off run (13 minutes). Hold repair at global route put in 1,421 buffers, against 841 on fef59fe. flow/report.tcl on the global routes (four threads) read::
+
+    corner       setup ps       TNS ps    hold ps       TNS ps
+    slow              4.2          0.0       14.7          0.0
+    typical         149.9          0.0       13.6          0.0
+    fast            192.6          0.0        7.9          0.0
+    clk        slow    mean 414.5 ps, port registers at most 42.0 ps off
+
+The sign-off run ended SIGNOFF FAIL (runs/excerpts/signoff_f5858c7.txt). Setup at SS came to +23.7 ps (u_deriv_feeder.preact_issued[1]_reg to u_ingress.stream_data[405]_reg), so nothing failed any more under the pending row of setup, which the tool then reports as a failure. Three pins stayed over the slew limit at SS, all on the net from the QN of the scan flop u_psum.u_prefetch_fifo.gen_entry[9].value[53]_reg to the SI of u_psum.psw_data[79]_reg and to _92770_/B (0.3331 ns at the SI). Hold was +5.1 / +5.8 / +0.2 ps at SS / TT / FF, where flow/eco.tcl had read -2.9 ps at FF on the same endpoint (scan_in[2] to u_ingress.gen_stream[1].u_fifo.gen_entry[2].value[46]_reg/SI), because its session loads all three corners and counts the input budgets from one reference register.
+
+Slew ECO and sign-off, commit e0ed4f8
+-------------------------------------
+
+Two threshold moves were added to flow/eco.tcl, both without a change of outline or pins, so no wire moves. The driver of every net with a load above 304 ps of slew takes the next faster threshold, if its loads keep 1 ps of hold, and a failing hold path may now slow its capturing register as the last cell, if every pin but the clock keeps 25 ps of setup. A scratch session at each corner with the sign-off SPEF had shown the first move on the scan flop (SDFHx1_ASAP7_75t_L to _SL) at 0.290 ns at SS, with hold on its loads at 51.5 / 30.8 / 18.7 ps, and the second (value[46]_reg to _R) at +4.75 ps at FF. In the ECO::
+
+    eco: slew, 1 nets above 304.0 ps, 1 drivers swapped
+    eco: slew, worst input pin now 289.8 ps, 0 over 320 ps
+    eco: round 1, 6 failing paths, 5 cells swapped
+    eco: after, slow setup 23.7 ps, hold 4.9 ps
+    eco: after, typical setup 135.1 ps, hold 7.2 ps
+    eco: after, fast setup 183.9 ps, hold 1.1 ps
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on e0ed4f8, with signoff/pending empty, redid the ECO, finish, views and sign-off from the routed database of f5858c7 and ended SIGNOFF PASS with 29 groups (runs/excerpts/signoff_e0ed4f8.txt). The worst path of each mode, corner and side is in runs/worst_paths.txt. Every own check passed.
+
+.. list-table:: Routed block, fef59fe against e0ed4f8 (sign-off runs)
+   :header-rows: 1
+
+   * - Figure
+     - fef59fe
+     - e0ed4f8
+   * - Setup at SS / TT / FF (ps)
+     - -25.4 / +145.4 / +191.9
+     - +23.7 / +137.9 / +186.0
+   * - Hold at SS / TT / FF (ps)
+     - +4.7 / +9.8 / +1.5
+     - +5.1 / +8.7 / +1.1
+   * - Pins over the slew limit at SS
+     - 79, worst 0.518 ns
+     - 0, worst 0.290 ns
+   * - Port registers off the clk mean, SS / TT / FF (ps)
+     - 43.7 / 27.8 / 18.6
+     - 38.7 / 24.2 / 24.2
+   * - Clock-pin slew at TT (ps)
+     - 42.3
+     - 40.3
+   * - Hold buffers, tree + global route
+     - 3,693 + 841
+     - 3,693 + 1,421
+   * - Standard cells routed
+     - 66,180
+     - 66,852
+   * - Cell area (um2)
+     - 10,167
+     - 10,222
+   * - Wire length (um)
+     - 430,946
+     - 432,695
+   * - IR drop, VDD at TT (estimate)
+     - 0.864% (6.05 mV)
+     - 0.899% (6.30 mV)
+   * - Power at TT, workload (estimate)
+     - 58.7 mW
+     - 58.76 mW
+
+The worst FF hold path, +1.1 ps, ends on u_gradient_sram.u_macro/wd_in[47] and rests on the typical-only SRAM view, so it is an estimate. The run reused the stages up to the clock tree from the build of fef59fe by their content stamps. The routed picture at the top of this page is of e0ed4f8.
