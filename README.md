@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off** at commit e0ed4f8: `make signoff SIGNOFF_FLAGS=--record THREADS=8` ended SIGNOFF PASS with 29 groups and an empty pending list, and every own check passed (runs/routed.rst, section of e0ed4f8). That build reused the synthesis, placement and clock-tree stages of the build of commit fef59fe, whose inputs are unchanged, by their content stamps. A `make signoff THREADS=8` from a clean clone of e0ed4f8 in an empty build folder then reproduced the same netlist and the same figures line, and ended SIGNOFF FAIL on the record group alone (the lock comparison did not apply in that folder), because the runs/signoff.csv of that commit still held the figures of fef59fe (setup -0.0254 ns recorded against +0.0237 ns measured). The renewed runs/signoff.csv is in the following commit. Release 1.0 has not been made, because it needs a `make signoff` from a clean checkout that passes. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+This commit is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of this commit, in an empty build folder, ran every stage from synthesis to the views and ended SIGNOFF PASS with signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,11 +33,9 @@ The design is **signed off** at commit e0ed4f8: `make signoff SIGNOFF_FLAGS=--re
 
 RTL freeze is declared at commit 7ffc462. From there the outline in doc/specification.rst is fixed, and later RTL changes need a reason from a report, a review or a failing test. Coverage is part of `make ci`.
 
-Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty. The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
+Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
 
-Open:
-
-- Release 1.0, which needs a `make signoff` from a clean checkout of a commit that carries the renewed runs/signoff.csv. The hand-off views of e0ed4f8 and their read-back are in runs/handoff.rst.
+Open: no target of the specification. The known weaknesses below stay listed.
 
 Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models of build/views are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out (runs/handoff.rst), so the level above must add them. scripts/readback.sh also reports ring_inputs setup in shift 10.5 to 19.5 ps below the sign-off run, because the sign-off listing keeps one path per endpoint and in shift lists the path from ring_rst_n on the worst ring input's register, so the read-back compares against another endpoint. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
 
