@@ -96,6 +96,13 @@ Views
 
 ``make views`` writes the GDS with fill, the LEF abstract, Liberty models for func and shift at SS, TT and FF, the netlist, the SPEF and an SDC for each mode into build/views, from the signed-off database. doc/integration.rst lists them with the corner and mode of each, together with the pin map, the port budgets, clock insertion, reset and job sequence, supplies and the IR share. runs/handoff.rst records the read-back of the views that the recorded run of e0ed4f8 wrote. The layout, the abstract and the netlist with its SPEF and SDC agree with the sign-off run. The Liberty models are optimistic by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's derates out, so the level above must add the derates to them or time the port interfaces flat.
 
+Record of the release run
+-------------------------
+
+``make signoff THREADS=8`` ran from a clean clone of commit 9f218fc, in an empty build folder, from 08:15 to 11:23 on 2026-12-23 (3 h 8 min, with CI running beside it for its first 15 minutes): synthesis to 08:17, placement to 08:24, clock trees to 09:03, global route to 09:18, detailed route to 10:42 (0 violations after the same counts in every pass as the recorded run), ECO, finish and views to 10:54, the sign-off command to 11:08 and the own checks to 11:23. The sign-off command ended ``SIGNOFF PASS ledger_mlpb: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the lock comparison passed (2 of 2 items) and the record comparison passed (18 of 18 items), and its figures line is the same as that of the recorded run of e0ed4f8 (runs/excerpts/signoff_9f218fc.txt). Every item text of its report.json equals that of the recorded run but for four that name the build folder. The own checks ended OWN CHECKS PASS with the same figures, and the power-ratio check printed the same power table at TT and FF as runs/power.rst.
+
+Against the build of the recorded run, the synthesized netlist, the floorplan, placed and clock-tree databases, the split database and the final netlist are byte-identical. Of the views, the LEF, the netlist, both SDCs, the three func models and the shift model at TT are byte-identical; the SPEF differs only in its date line; the shift models at SS and FF differ only in the order of the four timing groups of ring_rst_n (the same lines, sorted, with the two clocks' groups swapped), which write_timing_model writes in an order that varies from run to run; and the GDS differs in bytes, while KLayout's strmcmp finds the two layouts equal (it was seen to fail once against another layout). The read-back of runs/handoff.rst was not repeated on these views.
+
 Known limits
 ------------
 

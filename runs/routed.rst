@@ -283,3 +283,5 @@ Two threshold moves were added to flow/eco.tcl, both without a change of outline
 The worst FF hold path, +1.1 ps, ends on u_gradient_sram.u_macro/wd_in[47] and rests on the typical-only SRAM view, so it is an estimate. The run reused the stages up to the clock tree from the build of fef59fe by their content stamps. The routed picture at the top of this page is of e0ed4f8.
 
 A `make signoff THREADS=8` from a clean clone of e0ed4f8, in an empty build folder, ran from 04:19 to 07:36 on the same day, beside the records work and CI. Its synthesized netlist, floorplan, placed database and clock-tree databases were byte-identical to those of the build above, and so were the split table, the global-route repair figures, the router's violation counts in every pass, the ECO and the final netlist; the databases and the GDS differ in bytes that carry no design data (the GDS in its time stamps). The sign-off run printed the same figures line and ended SIGNOFF FAIL on one group, record, since the runs/signoff.csv of commit e0ed4f8 still held the figures of fef59fe (setup_slack_ns recorded as -0.025401 against 0.023667). The lock comparison did not apply in that folder. Every own check passed there with the same figures. The renewed runs/signoff.csv landed in the next commit, so a clean run of a later commit compares against the figures of this block.
+
+Release 1.0 is commit 9f218fc, which differs from e0ed4f8 in records and documents only. A `make signoff THREADS=8` from a clean clone of it, in an empty build folder, ran from 08:15 to 11:23 on 2026-12-23 and ended SIGNOFF PASS with 30 groups passed, the lock and record comparisons among them, and OWN CHECKS PASS, with the figures of the recorded run of e0ed4f8 (runs/release.rst, runs/excerpts/signoff_9f218fc.txt).

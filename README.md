@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-This commit is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of this commit, in an empty build folder, ran every stage from synthesis to the views and ended SIGNOFF PASS with signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of that commit, in an empty build folder, ran every stage from synthesis to the views in 3 h 8 min and ended SIGNOFF PASS with 30 groups passed and signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. Later commits change records and documents only. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
