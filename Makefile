@@ -94,6 +94,8 @@ clean-flow:
 
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/revision.mk
+-include flow/eco.mk
 
 # function: model, four-state reset check, sign-off's function group
 

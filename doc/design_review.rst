@@ -82,3 +82,53 @@ The plan was reviewed against the requirements before design work began. Each fi
      - moderate
      - Flush after rounding, for every operation.
      - model tests; bench test=numeric
+
+Revision 1.1
+------------
+
+The plan of revision 1.1 (job counters, made as a functional ECO on the routed block of release 1.0) was reviewed in the same way, against the requirements, the whole plan and the documents, RTL, constraints and run records of release 1.0. Each finding was checked against the released RTL and run records, and the plan carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A missing operand leaves a bubble while the pipeline still advances, and the sequencer's hold is set only by start, write room and dh room. A count of held cycles stays near zero at half load (about 101,700 cycles) as at full rate (about 49,500) for the same W, F and L, so a starved unit reads like a healthy one.
+     - serious
+     - STALL_CYCLES counts every job cycle in which no lane visit is issued. JOB_CYCLES - STALL_CYCLES is then the job's visit count, a formula of W, F and L derived in the specification.
+     - bench on the patched RTL: both counts checked against the bench's own cycle count and the formula in every completed job, half load and reset runs included
+   * - E2
+     - About 129 new clk pins and 64 ring_clk pins hung on the nearest existing leaves add about 62 fF to a BUFx12 leaf, which then reaches about 80 ps of clock-pin slew at TT against 60 ps, and its registers clock about 20 ps later on paths that the ECO does not repair, with hold at FF at +1.1 ps.
+     - serious
+     - The new clock gates and flip-flops get leaf buffers of their own, loaded like the existing leaves and delayed to their branch's arrival. No existing leaf gains load.
+     - ECO sign-off run (clock-pin slew, skew, hold at FF); leaf table of the ECO's run record
+   * - E3
+     - The released block's incremental detailed route of 34 changed nets reworked the whole block, reached 748,301 violations and 29.1 GB at 50% after 11 minutes and was stopped. The revision changes far more nets.
+     - serious
+     - A trial on a small change settles the route method before the patch is routed: the changed nets alone with the rest held, or one complete detailed route of the ECO database.
+     - route trial in the ECO's run record; routing and drc groups of the ECO's sign-off run
+   * - E4
+     - The cone of ring_out_data reaches the packet decode and the ring_in_data buffers that also drive the WIDTH, FEATURES, PSUM_BASE and OUT_BASE enables, so removing the whole cone leaves those registers undriven.
+     - moderate
+     - The new logic is connected beside the old, and only the cells then left without a load are removed, each named in the [frozen] exceptions.
+     - equiv and structure groups of the ECO's sign-off run; bench on the ECO's final netlist
+   * - E5
+     - New loads on stall, busy, job_done and start_accept lead repair to upsize their drivers, which the detailed placer then moves, so the [frozen] placement item fails.
+     - moderate
+     - Repair uses new buffers and threshold swaps of the same outline only.
+     - [frozen] placement item and the cells_moved figure of the ECO's sign-off run
+   * - E6
+     - A job of W = 64 and F = 1 lasts about 100 ring cycles, so JOB_CYCLES and STALL_CYCLES read one after the other during back-to-back jobs can come from two jobs.
+     - moderate
+     - Both counts belong to the job that JOBS_DONE counts, and software brackets the two reads with reads of STATUS (interface, Job counters).
+     - bench on the patched RTL: back-to-back jobs with counter reads between them
+   * - E7
+     - 2^32 cycles are beyond any simulation, so mutants of the saturation logic survive a top-level run.
+     - moderate
+     - A testbench of ledger_ring_core alone presets a count near the top and checks that both counts saturate.
+     - that testbench in make ci; mutant run on the patched RTL

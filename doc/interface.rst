@@ -251,7 +251,7 @@ Registers
      - INFO
      - R
      - -
-     - Bits 7:0 LANES, bits 15:8 the staging depth per stream (4), bits 23:16 the maximum response latency allowed (64).
+     - Bits 7:0 LANES, bits 15:8 the staging depth per stream (4), bits 23:16 the maximum response latency allowed (64), bits 31:24 REVISION (0 in release 1.0, 1 in revision 1.1).
    * - 0x101
      - WIDTH
      - RW
@@ -282,6 +282,16 @@ Registers
      - R, W
      - 0
      - Status (table below). Any write clears the ring-side sticky bit.
+   * - 0x107
+     - JOB_CYCLES
+     - R
+     - 0
+     - Revision 1.1. Core cycles of the last completed job (see Job counters).
+   * - 0x108
+     - STALL_CYCLES
+     - R
+     - 0
+     - Revision 1.1. Cycles of the same job in which no lane visit was issued (see Job counters).
 
 Unused bits read as zero and writes to them are ignored. A read or write of an address not listed is accepted and has no effect, and a read returns zero.
 
@@ -318,6 +328,30 @@ Jobs
 
 A job runs from an accepted START to the last result word presented on the write port. START is accepted when no job is running and the configuration is legal: W a multiple of 8 from 64 to 16384 and F from 1 to 65535. The core then copies WIDTH, FEATURES, PSUM_BASE and OUT_BASE, sets BUSY and raises ``op_link_up`` if it was low. Otherwise START is refused in the core, START_REFUSED is set, and the running job, if any, is not disturbed. A write of WIDTH, FEATURES, PSUM_BASE or OUT_BASE during a job changes the registers but not the running job. It takes effect at the next START.
 
+Job counters
+~~~~~~~~~~~~
+
+Revision 1.1 counts two figures of every job in the core domain. In release 1.0 the addresses 0x107 and 0x108 are unused and read as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Count
+   * - JOB_CYCLES
+     - Every clk cycle from the cycle in which the core accepts the job's START to the cycle in which the write port presents the job's last result word, both counted.
+   * - STALL_CYCLES
+     - Every cycle of that window in which the sequencer issues no lane visit, whatever the reason: an operand not yet arrived, a partial-sum response or write space not yet available, a phase change, or a gap of the schedule.
+
+A lane visit is one step of the lanes, one cycle of a down reduction or of a column sweep (specification, Schedule). JOB_CYCLES - STALL_CYCLES is therefore the number of lane visits of the job, V = 8·W·P + 16·G·F, which depends only on W, F and L. Both counts stop at 0xFFFFFFFF and stay there until the next accepted START, so they saturate rather than wrap. A job of W = 16384 and F = 65535 at three lanes takes about 8.6·10^9 cycles.
+
+START is accepted in the clk cycle that begins with the fourth rising edge of ``clk`` after the ``ring_clk`` edge at which the node takes the CONTROL write, when no job runs and no crossing is open. Where the two edges come closer than a synchronizer's setup time, silicon may take one cycle more.
+
+At an accepted START the running counts clear. At the job's end both are published to the ring side together with the JOBS_DONE count of that job, so a read returns the counts of the last completed job, with the same lag of up to twelve ring cycles as the other status bits, and both always belong to the job that JOBS_DONE counts. A read of one counter is a single access, so two reads can return the counts of two jobs when a job ends between them. Software that needs both counts of one job reads STATUS, then JOB_CYCLES and STALL_CYCLES, then STATUS again, and repeats the reads if JOBS_DONE changed. Until the first job completes after a core reset both registers read zero.
+
+A job cut by a core reset is not published. A core reset clears both counts, as it clears JOBS_DONE, and while CORE_IN_RESET is set they read as zero. A ring reset clears the ring side's copy, which reads zero until the core publishes again, within twelve ring cycles, with the counts of the last completed job.
+
 When requests meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -337,6 +371,8 @@ When requests meet
      - Refused (seen set, accepted clear), no effect.
    * - A read of STATUS while a status transfer is open
      - Returns the last published value.
+   * - A read of JOB_CYCLES or STALL_CYCLES while a job runs or a status transfer is open (revision 1.1)
+     - Returns the counts of the last completed job that were published, as for STATUS.
    * - Words of two passes or two jobs on one stream
      - Taken in order, and used in order.
    * - A read and a write of one partial word

@@ -12,11 +12,15 @@ OWN_LOGS ?= $(SIGNOFF_OUT)/own
 BAD_BUILD ?= build/bad
 SCAN_BAD ?= $(BAD_BUILD)/scan
 
-.PHONY: signoff own-checks scan-flush xcheck-netlist floorplan-final slvt-share power-ratio
+.PHONY: signoff signoff-release signoff-rev11 own-checks scan-flush xcheck-netlist floorplan-final slvt-share power-ratio
 
-# the command's verdict and every own check, each run whatever the others gave;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: finish views
+# the command's verdict and every own check on release 1.0 and on revision 1.1, each run whatever
+# the others gave; the two run side by side once the release's final database exists;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release adds the release bars
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-rev11
+
+signoff-release: finish views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ledger_mlpb 2>&1 | tee $(SIGNOFF_OUT)/ledger_mlpb.log || status=1; \
@@ -24,6 +28,18 @@ signoff: finish views
 	case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
 	OWN_LOGS=$(OWN_LOGS) scripts/own_checks.sh || status=1; \
 	echo "signoff command: SIGNOFF $${verdict:-gave no verdict}"; \
+	exit $$status
+
+# the own checks of revision 1.1 work in folders of their own, so both designs can run at once
+signoff-rev11: eco-source eco-views
+	@mkdir -p $(ECO_SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_REV11) -D flow=$(ECO_BUILD) -D release=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11 2>&1 | tee $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11.log || status=1; \
+	verdict=$$(grep '^SIGNOFF ' $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11.log | tail -1 | cut -d' ' -f2); \
+	case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
+	FLOW_BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) SCAN_BUILD=build/eco/scan POWER_BUILD=build/eco/power XCHECK_BUILD=build/eco/xcheck \
+	    BAD_BUILD=build/eco/bad OWN_KEY_PREFIX=rev11_ OWN_LOGS=$(ECO_SIGNOFF_OUT)/own scripts/own_checks.sh || status=1; \
+	echo "signoff command, revision 1.1: SIGNOFF $${verdict:-gave no verdict}"; \
 	exit $$status
 
 own-checks:

@@ -89,7 +89,9 @@ for run in idle half_load; do
     status[${run}_power_ratio]=$([[ -n $value && $line == "POWER PASS "* ]] && echo PASS || echo FAIL)
 done
 
-# the project's own rows of the pending list have no colon in their key
+# the project's own rows of the pending list have no colon in their key; the rows of
+# revision 1.1 carry OWN_KEY_PREFIX (rev11_), so the two designs keep rows of their own
+prefix=${OWN_KEY_PREFIX:-}
 declare -A listed
 if [ -f "$pending" ]; then
     while read -r key _; do
@@ -102,16 +104,16 @@ stale=""
 printf '\n%-24s %-7s %-8s %s\n' "own check" result pending figure
 for key in scan_flush xcheck_reset floorplan_density slvt_share idle_power_ratio half_load_power_ratio; do
     result=${status[$key]}
-    row=$([ -n "${listed[$key]:-}" ] && echo listed || echo -)
+    row=$([ -n "${listed[$prefix$key]:-}" ] && echo listed || echo -)
     if [ "$result" = FAIL ] && [ "$row" = - ]; then
         failures=$((failures + 1))
     fi
     # a row under which nothing fails must go, as with the command's own rows
     if [ "$result" = PASS ] && [ "$row" = listed ]; then
-        stale+=" $key"
+        stale+=" $prefix$key"
         failures=$((failures + 1))
     fi
-    printf '%-24s %-7s %-8s %s\n' "$key" "$result" "$row" "${figure[$key]}"
+    printf '%-24s %-7s %-8s %s\n' "$prefix$key" "$result" "$row" "${figure[$key]}"
 done
 echo
 [ -z "$stale" ] || echo "rows of $pending under which nothing fails:$stale"
