@@ -373,3 +373,172 @@ Power
 Clock gating has two levels. A unit-level gate stops each lane, the derivative unit, each port group and each FIFO when idle. Register-group gates inside stop each accumulator entry, pipeline stage and operand register except in the cycle that loads it. Every enable is a register output computed one cycle ahead and copied per lane, so gating does not load the broadcast paths. Operand isolation holds the multiplier operand registers while a lane waits, holds the dy bus during the sweep and the dg/du bus during the down reduction, and gates the idle branch of any shared bus.
 
 Standard-cell power is measured on the final netlist at the typical corner from three testbench runs. Full load is the workload at full operand rate. Half load delivers every stream at half the rate the unit needs. Idle has clocks running, resets released and no valid operand or ring traffic. Idle must be at most 15% and half load at most 60% of full load. SLVT cells are at most 28% of all cells, and LVT is free. For static IR drop, each 256x128 macro counts 3 mW and each other macro 1.5 mW at full rate, and the drop is at most 2% per rail.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the job counters JOB_CYCLES and STALL_CYCLES and the REVISION field of INFO, whose behaviour at the ring is given in the interface document (Job counters). The released RTL stays as it is, and the revision's RTL is that RTL with eco/rtl.patch applied to a copy. Its physical design is a functional ECO on the routed block of release 1.0.
+
+Lane visits
+~~~~~~~~~~~
+
+A lane visit is a cycle in which the sequencer loads a visit into the lane pipeline (``load`` in ledger_sequencer, brought out as ``visit_issue``). A visit that a stall holds in the issue registers is not loaded again, so each visit is counted once. Every pass has one down reduction of W/2 pairs of 16 tokens, which is 8W visits, and one column sweep of G groups, each with 16 visits for each of the pass's Fp features. The absent features of a short last pass issue no visit, and the absent columns of the last group are carried in the visits of the present ones. The Fp of the P passes add up to F, so a job has
+
+.. code-block:: text
+
+   V = 8·W·P + 16·G·F,   P = ceil(F/L),   G = ceil(W/L)
+
+visits, whatever the operand and partial-sum traffic does. This is the formula of the interface document.
+
+The count was checked in simulation at L = 3. The release testbench ran on the patched RTL with a monitor (not kept in the repository) that counted the sequencer's loads between the accepted START and the last result word of every completed job and compared them with V and with the two counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 6 6 8 12 14 14
+
+   * - Run
+     - W
+     - F
+     - P
+     - G
+     - V
+     - JOB_CYCLES
+     - STALL_CYCLES
+   * - workload
+     - 256
+     - 24
+     - 8
+     - 86
+     - 49,408
+     - 49,469
+     - 61
+   * - half_load
+     - 256
+     - 24
+     - 8
+     - 86
+     - 49,408
+     - 101,721
+     - 52,313
+   * - single (wide)
+     - 2056
+     - 3
+     - 1
+     - 686
+     - 49,376
+     - 49,568
+     - 192
+   * - single
+     - 64
+     - 3
+     - 1
+     - 22
+     - 1,568
+     - 1,765
+     - 197
+   * - partial
+     - 64
+     - 7
+     - 3
+     - 22
+     - 4,000
+     - 4,208
+     - 208
+   * - backpressure (partial)
+     - 64
+     - 7
+     - 3
+     - 22
+     - 4,000
+     - 6,282
+     - 2,282
+   * - reset_sweep (job after the reset)
+     - 64
+     - 6
+     - 2
+     - 22
+     - 3,136
+     - 4,127
+     - 991
+
+The runs cover F not a multiple of L (F = 7), W not a multiple of L (every case, since neither 64, 256 nor 2056 is a multiple of three) and a single pass. In all 16 completed jobs of the eleven runs the loads equal V and JOB_CYCLES - STALL_CYCLES equals the loads, and every transfer of status to the ring side paired the counts with the JOBS_DONE of their own job. The released testbench expects INFO bits 31:24 to be zero, so each of its runs reports that one failure on the patched RTL and no other.
+
+Job counters
+~~~~~~~~~~~~
+
+The counters sit in the core side of the ring node (ledger_ring_core). ``visit_issue`` reaches them through one register (``visit_issued``), which delays the count by a cycle without changing it, because the first visit comes two cycles after the accepted START and the last one more than the lane latency before the last result word.
+
+``job_done`` is asserted one cycle after the write port presents the last result word, since the write FIFO's free count and ``psw_valid`` change at the same edge and ``job_done`` is registered from the drained condition. The cycle of ``start_accept`` loads JOB_CYCLES with 1, every later cycle adds one up to the cycle before ``job_done``, and the ``job_done`` cycle adds nothing, so the window of the interface document is counted exactly. STALL_CYCLES adds one in each of these cycles in which ``visit_issued`` is low. Both stop at 0xFFFFFFFF.
+
+At ``job_done``, in the same cycle in which JOBS_DONE is incremented, the counts are copied to ``last_job_cycles`` and ``last_stall_cycles``. Every publish copies these into the status payload with the status bits, so the counts always go out with the JOBS_DONE of their own job. The copy is needed because a START can be accepted after a job's end and before the publish that carries its JOBS_DONE, which then clears the running counts. This happens when a status transfer is open at the job's end, as the publish of BUSY going low usually is, for up to twelve ring cycles. Without the copy that publish would pair the new JOBS_DONE with the counts of the job before, which a simulation of the ring node alone (not kept in the repository) showed: JOBS_DONE 1 and JOB_CYCLES 0 after a START sent as the first job ended, and JOB_CYCLES 1003 with the copy.
+
+A core reset clears the running and the last-job counts, so the publish forced after the reset carries zeros, and a job cut by the reset never reaches the last-job counts. A ring reset clears the ring side's copy, and the publish that the core forces afterwards restores the last completed job's counts. The ring side takes the counts on the synchronized request, at the same edge as the other status bits, and clears its copy while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 52
+
+   * - Register
+     - Clock
+     - Bits
+     - Clock gate and its enable
+   * - ``visit_issued``, ``job_counting``, ``job_cycles``, ``stall_cycles``
+     - clk
+     - 66
+     - ``u_counter_gate``: ``start_accept | job_counting | rst``
+   * - ``last_job_cycles``, ``last_stall_cycles``
+     - clk
+     - 64
+     - ``u_last_job_gate``: ``job_done | rst``
+   * - ``status_job_cycles``, ``status_stall_cycles``
+     - clk
+     - 64
+     - ``u_status_counts_gate``: ``publish | rst``
+   * - ``published_job_cycles``, ``published_stall_cycles`` (ledger_ring)
+     - ring_clk
+     - 64
+     - ``u_published_gate``: ``status_take | core_in_reset | ring_rst``
+
+Every gate takes ``scan_en`` on its test enable. The counter gate is open only from the accepted START to the job's end, the last-job gate only at ``job_done``, and the other two only at a publish, so idle power does not change. The released registers keep their names and their clocks, and the 11 released status bits (``status_payload``, ``published``) are not gated.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+``make synth`` with the frozen synthesis script was run once on the patched RTL in a build folder of its own and compared with the synthesis of the released RTL (1_synth.v with SHA-256 ac706e06). Every released register keeps its name, and the 258 new flip-flops are the registers of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis
+     - Release 1.0
+     - Revision 1.1
+     - Added
+   * - Ring node (ledger_ring and ledger_ring_core), cells
+     - 1,588
+     - 2,741
+     - 1,153
+   * - Ring node, area (um2)
+     - 211.9
+     - 371.5
+     - 159.6
+   * - Sequencer, cells
+     - 1,429
+     - 1,501
+     - 72
+   * - Flip-flops of the block
+     - 13,240
+     - 13,498
+     - 258
+   * - Clock gates of the block
+     - 186
+     - 190
+     - 4
+   * - Cells of the block
+     - 59,443
+     - 60,260
+     - 817
+
+The block gains fewer cells than the ring node because Yosys and ABC map two of the unchanged lanes to 222 fewer cells each in the patched run. The ECO keeps the released netlist's cells, so the ring node's and the sequencer's figures are the ones that count. The last-job copy adds 64 flip-flops to the 194 that the counters, the payload and the ring side's copy need.
+
+The new logic is placed beside the ring node in the east band under the gate/up pair, whose rows cover 1,704 um2 at 44.3% density in the routed release. The 159.6 um2 of new cells, and 18.8 um2 more once the 258 flip-flops become scan flip-flops, raise it to about 55%, before the ECO's own clock buffers and repair and below the 65% limit. This density is an estimate from the synthesis areas, not from a placed ECO database.

@@ -90,8 +90,8 @@ reason = "ring-to-core payload, held from the request's rise until the acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_core.status_payload[*]_reg"]
-reason = "core-to-ring status, held from the request's rise until the acknowledge returns, and taken by the ring only on the synchronized request"
+from = ["u_ring_core.status_payload[*]_reg", "u_ring_core.status_job_cycles[*]_reg", "u_ring_core.status_stall_cycles[*]_reg"]
+reason = "core-to-ring status with the job counts of revision 1.1, 75 bits held from the request's rise until the acknowledge returns, and taken by the ring only on the synchronized request"
 
 # scan chains are stitched after global placement
 [[inserted]]
