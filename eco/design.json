@@ -91,7 +91,8 @@
       "+test=reset_sweep",
       "+test=ring_reset",
       "+test=numeric",
-      "+test=control"
+      "+test=control",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

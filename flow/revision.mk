@@ -23,3 +23,12 @@ eco-synth: eco-source
 
 function-rev11: eco-source
 	signoff run $(SIGNOFF_CONFIG_REV11) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function-rev11
+
+# saturation of both counts, on ledger_ring_core alone
+.PHONY: ring-core-test functions
+ring-core-test: eco-source
+	tests/ring_core/run.sh $(ECO_SOURCE)
+
+# the function groups of release 1.0 and revision 1.1 side by side, about 15 minutes each
+functions:
+	$(MAKE) --no-print-directory -j2 function function-rev11
