@@ -124,3 +124,55 @@ No other assertion fired, and all 110 runs ended with BENCH PASS both times. In 
      - 24,862 ns
 
 The earlier change to the first three assertions did alter the synthesized netlist. The flip-flop count stayed at 13,240, but the mapping of the three modules moved by 84 cells in total (ledger_deriv 40 and ledger_partial_feed 45 more, ledger_deriv_feeder 1 fewer). An equivalence check of the two netlists did not finish within 40 minutes, so their equality is not proved. The build of the frozen RTL contains that change.
+
+Revision 1.1
+------------
+
+The patched RTL and testbench (eco/rtl.patch and eco/tb.patch applied by ``make eco-source``) were run as ``signoff run signoff/ledger_mlpb-rev11.toml --only lock,design,bench,coverage,mutants``, which passed all five groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Result
+   * - bench
+     - 12 of 12 runs pass, 6.1 s of simulation together (1.13 times the release bench). The workload prints ``FIGURE cycles_per_width 24.15``.
+   * - coverage
+     - 98.1% of lines and 98.6% of branches
+   * - mutants
+     - 27 of 30 caught over all modules, 20 of 20 in control logic, with the three survivors of the release
+
+Every completed job of every run reads STATUS, JOB_CYCLES, STALL_CYCLES and STATUS again, repeating the reads if JOBS_DONE moved. JOB_CYCLES must equal the bench's own count, from the fourth clk edge after the ring edge at which the node takes the CONTROL write to the cycle in which the last result word is presented, and JOB_CYCLES - STALL_CYCLES must equal V = 8·W·P + 16·G·F. Every run checks REVISION = 1, the one release check that changed. The new run ``counters`` has three jobs back to back with bracketed reads during each, a ring reset during the status transfer at a job's end with a read in every ring cycle after it, and a core reset while the derivative unit issues (pre-activation words throttled to one in 64 cycles, rst_n falling 8 cycles after the 12th, which a probe in a scratch copy placed at token 11 of the feeder with an element in flight). tests/ring_core/run.sh runs tests of ledger_ring_core alone in Icarus, presets both counts near the top and checks that they stop at 0xFFFFFFFF. It is part of ``make ci``.
+
+The checks failed on these bad inputs, each a scratch copy that was not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Bad input
+     - Runs that fail
+     - First failure
+   * - release RTL without the patch
+     - all 12
+     - ``INFO is 00400403 ... revision 0``
+   * - stall not counted while a down-reduction visit waits for a dy word
+     - workload, half_load, backpressure
+     - ``STALL_CYCLES 37414 (visits 64307), expected ... 49408 visits``
+   * - ring reset does not clear the ring side's counts
+     - counters
+     - ``returns 3162, expected 0 until published, then 1760``
+   * - core reset does not clear the ring side's counts
+     - counters
+     - ``JOB_CYCLES 1760 STALL_CYCLES 192 with STATUS 00000002, both should be 0``
+   * - job count without saturation
+     - ring core test
+     - ``counts end at 00000013 and ffffffff``
+   * - stall count without saturation
+     - ring core test
+     - ``counts end at ffffffff and 00000013``
+
+A first version of the patch copied the running counts into the payload at each publish. The counters run failed on it (``while job 2 runs: job 1: JOB_CYCLES 0 STALL_CYCLES 0``), because a START accepted within one status transfer of a job's end cleared the counts before the publish that carried that job's JOBS_DONE. The patch now copies the counts at the job's end, as the specification describes.
+
+The default draw of 30 mutants holds none in the new logic. Two more draws were run as probes with ``--only mutants --seed 2`` and ``--seed 3``. They drew three mutants in or next to the new logic (the decode of JOB_CYCLES, and the sequencer's ``load``, which now also drives ``visit_issue``), and all three were caught. The same draws found survivors in released logic that the default draw does not hold: seed 2 caught 26 of 30 and 19 of 20 in control logic, and seed 3 25 of 30 (below the bar of 85%) and 17 of 20. Among them are ``u_ring.crossing_control`` stuck at 1 at the start of a crossing (ledger_ring.sv:169), the derivative's stage-10 gate enable stuck at 1, and the partial-sum response wait (ledger_psum.sv:98). They are listed here as weaknesses of the bench and have not been given better tests yet. The saturation logic is covered by the ring core test only, so a mutant there survives the top-level bench. The case where the two clock edges come closer than a synchronizer's setup time, LANES other than three and JOBS_DONE wrapping past 255 are not run.
