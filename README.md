@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of that commit, in an empty build folder, ran every stage from synthesis to the views in 3 h 8 min and ended SIGNOFF PASS with 30 groups passed and signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. Later commits change records and documents only. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of that commit, in an empty build folder, ran every stage from synthesis to the views in 3 h 8 min and ended SIGNOFF PASS with 30 groups passed and signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. Later commits add revision 1.1 and change make targets, scripts/own_checks.sh and records, and leave every database of release 1.0 as it was: a rebuild on commit 3037f0d gave a final database byte-identical to the recorded one. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,13 +29,35 @@ Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, with 3 survivors that reach no output (run of a6a6df5) | runs/function.rst |
 
+## Revision 1.1
+
+Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
+
+**Revision 1.1 is not signed off.** Its ECO has been run through placement and repair on commit cf11915, and its route, fill, GDS, views and sign-off run have not been run (runs/revision11.rst). Its rows stand in signoff/pending.
+
+| Target | Specification | Revision 1.1 | Run |
+|---|---|---|---|
+| Bench on the patched RTL | every run passes, counts checked in every completed job | 12 of 12 runs pass | runs/function.rst, signoff run --only on cf11915's patches |
+| Workload throughput | at most 25.0 | 24.15 | runs/function.rst |
+| Coverage | 90% of lines and branches | 98.1% lines, 98.6% branches | runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (default draw); a probe draw with seed 3 gave 25 of 30 | runs/function.rst |
+| Saturation of both counts | stop at 0xFFFFFFFF | tests/ring_core/run.sh passes and fails on both broken copies | runs/function.rst |
+| Logic of the patched database | equal to the patched synthesis | 14,407 of 14,407 points proven by the patch stage's own check; equiv group not run | runs/revision11.rst |
+| Scan chains | 16 chains flush | 16 of 16 on the netlist of the scan stage | runs/revision11.rst |
+| Release cells moved | none | 0 at placement, 144 removed (left without a load) | runs/revision11.rst |
+| East band density | at most 65% | 56.2% at placement (44.2% in release 1.0) | runs/revision11.rst |
+| SLVT share | at most 28% | 15.22% at placement | runs/revision11.rst |
+| Setup and hold, 5% OCV | no violation | not met at placement (estimate): setup -51.6 ps at SS in func, hold -6.2 ps at FF in shift, both off the new logic; through the new logic +165.2 ps setup and +7.2 ps hold | runs/revision11.rst |
+| Pin slew | at most 0.32 ns | not met at placement: 0.464 ns on one new net | runs/revision11.rst |
+| Routing, DRC, LVS, IR, power, views | as release 1.0 | not run | runs/revision11.rst |
+
 ## Status
 
 RTL freeze is declared at commit 7ffc462. From there the outline in doc/specification.rst is fixed, and later RTL changes need a reason from a report, a review or a failing test. Coverage is part of `make ci`.
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
 
-Open: no target of the specification. The known weaknesses below stay listed.
+Open: revision 1.1 (above), which is placed but not routed or signed off, and the Liberty models' missing derates (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
 
 Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models of build/views are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out (runs/handoff.rst), so the level above must add them. scripts/readback.sh also reports ring_inputs setup in shift 10.5 to 19.5 ps below the sign-off run, because the sign-off listing keeps one path per endpoint and in shift lists the path from ring_rst_n on the worst ring input's register, so the read-back compares against another endpoint. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
 
@@ -43,15 +65,20 @@ Known weaknesses are listed in runs/function.rst: three mutants survive because 
 
 The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
 
-    make ci              # the test command: model tests, four-state check, signoff's function group, flow through global placement, early sign-off
+    make ci              # the test command: model tests, four-state check, ring core test, the function groups of both designs, flow through global placement, early sign-off
     make place           # synthesis, floorplan, power grid, placement
     make finish          # clock trees, global and detailed routing, hold ECO, fill and GDS
     make views           # Liberty, LEF, SPEF, netlist and SDC for the level above, in build/views
-    make signoff         # everything to GDS and views, then signoff run and every own check
+    make signoff         # both designs to GDS and views, then signoff run and every own check on each
     make own-checks      # the own checks alone, on build/flow
     make own-checks-bad  # each own check on its bad input, which it must fail
     make model-test      # reference model tests
     make function        # signoff run --only lock,design,bench,coverage,mutants
+    make eco-source      # the patched RTL and testbench of revision 1.1, in build/eco/src
+    make function-rev11  # the function groups of revision 1.1
+    make ring-core-test  # saturation of the job counters, on ledger_ring_core alone
+    make eco-place       # the ECO of revision 1.1 through placement and repair, in build/eco/flow
+    make eco-views       # the ECO routed and finished, and its views in build/eco/views
 
 The own checks take their inputs from the build folder, and SCAN_NETLIST, XCHECK_NETLIST, FLOORPLAN_ODB, FLOORPLAN_SYNTH, SLVT_ODB, POWER_NETLIST and POWER_PARASITICS override them. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv. A stage runs again when the content of its inputs changes. THREADS sets the thread count (6 by default), and results repeat exactly only at the same count. `build/` holds every build output and is not committed.
 
@@ -61,11 +88,12 @@ The own checks take their inputs from the build folder, and SCAN_NETLIST, XCHECK
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the macros' behavioural models |
+| eco/ | revision 1.1: the RTL and testbench patches and the patched design's description |
 | model/ | the bit-exact reference model and the test-case generator |
-| tests/ | model tests, generated cases, the four-state check, bad inputs and fault patches |
+| tests/ | model tests, generated cases, the four-state check, the ring core test, bad inputs and fault patches |
 | constraints/ | SDC for func and shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of release 1.0 and revision 1.1, locked limits, pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the run table, run records, the layout pictures and the last sign-off figures |
