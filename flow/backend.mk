@@ -4,7 +4,7 @@ VIEWS ?= build/views
 report = $(call stage,report_$(1)_$(2),$(FLOW_BUILD)/$(1).odb flow/report.tcl constraints/ledger_mlpb_$(2).sdc,placement,MODE=$(2) STAGE=$(1) $(openroad) flow/report.tcl)
 
 # $(1) corner, or all for the mode's SDC, $(2) mode
-view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl constraints/ledger_mlpb_$(2).sdc,placement,VIEWS=$(VIEWS) CORNER=$(1) MODE=$(2) $(openroad) flow/views.tcl)
+view = $(call stage,views_$(2)_$(1),$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/model_margins.tcl flow/model_procs.tcl constraints/ledger_mlpb_$(2).sdc,placement,VIEWS=$(VIEWS) CORNER=$(1) MODE=$(2) $(openroad) flow/views.tcl)
 
 # back-end stages
 

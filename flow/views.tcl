@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $platform_dir/liberty_suppressions.tcl
+source flow/model_procs.tcl
 set build $::env(FLOW_BUILD)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
@@ -71,7 +72,9 @@ if {$corner eq "all"} {
 } else {
     # the port drivers stay out of the model, because the parent times its own drivers
     rename set_driving_cell set_driving_cell_kept
-    proc set_driving_cell {args} {}
+    proc set_driving_cell {args} {
+        lappend ::port_drivers $args
+    }
     read_sdc constraints/${top}_$mode.sdc
     if {$mode eq "shift"} {
         set_false_path -from [get_ports scan_en]
@@ -82,7 +85,10 @@ if {$corner eq "all"} {
 
     # the model carries the tree's insertion delay and no source latency
     set_clock_latency -source 0 [all_clocks]
-    set model $views/${top}_${mode}_$tag.lib
+    set work $views/${top}_${mode}_$tag.work
+    file delete -force $work
+    file mkdir $work
+    set model $work/written.lib
     write_timing_model -library_name ${top}_${mode}_$tag -cell_name $top $model
 
     # write_timing_model gives VDD and VSS as signal inputs, so they are made supply pins
@@ -103,6 +109,36 @@ if {$corner eq "all"} {
     set handle [open $model w]
     puts -nonewline $handle $text
     close $handle
+
+    # write_timing_model leaves out the SDC's derates, and its clock-to-output table serves
+    # the early path as well as the late one. The flat slack of every port, with the drivers
+    # and derates, goes to flow/model_margins.tcl, which shifts the arcs of the written model
+    # to it in a late model and an early one, and then checks both in a parent.
+    foreach driver $::port_drivers {
+        set_driving_cell_kept {*}$driver
+    }
+    read_parasitics
+    set_operating_conditions -analysis_type on_chip_variation
+    write_sdc -no_timestamp $work/constraints.sdc
+    set handle [open $work/constraints.sdc]
+    set references [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]]
+    close $handle
+    set handle [open $work/references.txt w]
+    foreach {-> clock pin} [lsort -unique -stride 3 -index 1 $references] {
+        set pin [get_pins $pin]
+        puts $handle [format "%s %.4f %.4f" $clock \
+            [expr {[sta::time_ui_sta [get_property $pin arrival_min_rise]] * 1e12}] \
+            [expr {[sta::time_ui_sta [get_property $pin arrival_max_rise]] * 1e12}]]
+    }
+    close $handle
+    port_slacks $work/flat.txt
+
+    set margins [list env MODEL_WORK=$work CORNER=$tag MODEL_LIBRARY=${top}_${mode}_$tag \
+        MODEL_LATE=$views/${top}_${mode}_$tag.lib MODEL_EARLY=$views/${top}_${mode}_${tag}_min.lib \
+        sta -no_init -exit -threads 1 flow/model_margins.tcl]
+    puts [exec {*}$margins 2>@1]
+    puts [exec {*}[linsert $margins 1 MODEL_CHECK=1] 2>@1]
+    file delete -force $work
 }
 
 if {$corner ne "typical" || $mode ne "func"} {

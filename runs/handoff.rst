@@ -340,3 +340,250 @@ Not checked
 -----------
 
 ``make views`` was not run again for the read-back, which read the views that ``make signoff`` had written. The read-back ran once, and the two runs on bad inputs that tested the script on commit 98573a9 (a missing Liberty file and a cut report) were not repeated. The GDS was compared by its checksum only and not streamed in. The abstract was read and compared, but no parent was placed or routed with it, so pin access through the blockage on M4 and M5 is untried. The netlist and the SPEF were read only by OpenSTA. The read-back compares no slew, capacitance or fanout, so those figures come from the sign-off reports alone (0 pins over the slew limit, worst 0.290 ns at SS). The flat run without derates covers func at SS only, and the shift check of ring_inputs covers only the one path at each corner. scripts/readback.sh still compares ring_inputs setup in shift against the listed paths, so it will report those three failures again. This record covers the verdict of the sign-off command and not the project's own checks of the same ``make signoff``. Every figure that passes through an SRAM rests on the typical-only fakeram views and is an estimate.
+
+Liberty models with the sign-off derates
+---------------------------------------
+
+OpenSTA's write_timing_model leaves every derate out of the model. On a scratch netlist of 16 cells with hand-written parasitics, models written with the derates of the SDC, with -data and -clock, -rise and -fall, -cell_check, on library cells or on instances, and with a late derate of 1.5, were byte for byte the model written without derates, while the flat timing of the same sessions moved by up to 99 ps. The writer keeps the derates out, but it does follow the delays of the timer. Liberty k-factors (k_process_cell_rise and k_process_cell_fall in copies of the kit's libraries, with an early and a late operating condition under on_chip_variation) and SPEF files with the resistance scaled by 0.95 and 1.05, read with read_spef -min and -max, both reached the model. Neither was taken, because the model would still have one clock-to-output table for the early and the late path, would still leave out the driver of the clock port, and would need copies of every kit library at each corner.
+
+Each setup and hold arc of the model is a single value for each transition at the port, the worst over the port's endpoints. For setup it is the late data arrival less the early clock arrival plus the setup time, and for hold the late clock arrival less the early data arrival plus the hold time. The arc holds no clock uncertainty and does not depend on the input slew. Each clock-to-output arc is a table over the output load, taken from the late path only. That is why the output groups kept hold optimism even against a flat run without derates.
+
+flow/views.tcl now writes the model into a work folder, puts back the port drivers that the SDC sets, and times the block flat with the SDC's derates, keeping the worst slack of every port for each check, transition at the port and clock (scripts in flow/model_procs.tcl). flow/model_margins.tcl then reads the written model into a parent that holds the block alone, with the same constraints and with the input and output budgets counted from the arrivals at the SDC's reference registers, times the same port checks there, and shifts each arc by the difference. The late model (ledger_mlpb_func_SS.lib) takes the setup offsets on its clock-to-output tables and the early model (ledger_mlpb_func_SS_min.lib) the hold offsets, and both carry the same shifted setup and hold checks. A second session reads the two models with read_liberty -max and -min and fails the stage when any port check differs from the flat slack by more than 0.05 ps, or is timed on one side only. Each model's comment states that it is generated and how. The stage log gives, for each model, how far the written model was above the flat slack:
+
+.. list-table:: Written model above the flat slack with derates (ps), views of the release database
+   :header-rows: 1
+
+   * - Model
+     - Setup of inputs
+     - Hold of inputs
+     - Setup of outputs
+     - Hold of outputs
+   * - func SS
+     - 5.8 to 414.5
+     - 7.7 to 30.2
+     - 19.8 to 42.7
+     - 10.9 to 59.5
+   * - func TT
+     - 4.8 to 314.4
+     - 5.2 to 21.0
+     - 13.1 to 29.5
+     - 7.9 to 44.3
+   * - func FF
+     - 3.1 to 257.2
+     - 4.1 to 16.2
+     - 9.4 to 22.5
+     - 6.5 to 36.1
+   * - shift SS
+     - 5.8 to 410.7
+     - 7.7 to 38.1
+     - 19.8 to 42.7
+     - 10.9 to 59.5
+   * - shift TT
+     - 4.8 to 314.7
+     - 5.2 to 25.8
+     - 13.1 to 29.5
+     - 7.9 to 44.3
+   * - shift FF
+     - 3.1 to 260.0
+     - 4.1 to 19.1
+     - 9.4 to 22.5
+     - 6.5 to 36.1
+
+The largest offsets are on rst_n and ring_rst_n, whose paths carry a bound of 1 ns (6 ns in shift) that ignores clock latency, while the model's arc contains the clock tree. Four hold arcs of the shift models are untimed by the constraints, the hold checks of rst_n from ring_clk and of ring_rst_n from clk, and they stay as written.
+
+The check was seen to fail once: with 2 ps added to one setup value of psw_ready in a late model written from the global-route database, the checking session reported ``psw_ready setup rise clk flat 289.2675 model 287.2674`` and ``1 beyond 0.05 ps`` and exited with status 1.
+
+Read-back of the new models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views were written from the rebuilt release database (6_final.odb with SHA-256 dc4a3ffd, the database of the recorded run) into a scratch folder, by flow/views.tcl in its eight sessions with one thread each, two at a time. The six model sessions took 6.4 to 10.1 minutes each. Every checking session ended like this one::
+
+    MODEL ledger_mlpb_func_SS checked: 2244 port checks, largest difference 0.0010 ps at ring_in_data[27] setup fall ring_clk, 0 beyond 0.05 ps, 0 on one side only
+
+The GDS, the abstract and the netlist are byte-identical to those that ``make views`` wrote from the same database with the scripts of release 1.0, the SPEF differs only in its date line, and the two SDCs differ only in the order of two set_timing_derate lines of fakeram_256x64. Only the models changed, and six early models were added.
+
+The read-back ran against the sign-off run of the release database in build/signoff/ledger_mlpb (signoff 1.6d, ``make signoff-release SIGNOFF_FLAGS=--release THREADS=4``). That run had not yet written its report.json, so scripts/readback.sh could not run whole. Its sessions ran from a copy that leaves report.json out of the files it needs, and compare.tcl ran with its layout and clock-insertion sections removed, which are the two that read report.json. Every other comparison passed, and every Liberty comparison passed (96 of 96). Each port group of the models is within 0.002 ps of the flat figure, which equals the sign-off run's listed figure to 0.001 ps wherever the listing shows the group's path. In shift the listing gives u_ring.features[15]_reg/D the path from ring_rst_n (5513.8 ps at SS), so ring_inputs setup was compared with the flat 5526.6 ps, which equals func.
+
+.. list-table:: Worst slack of each port group (ps), sign-off run and the models of the release database
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func SS, sign-off
+     - func SS, model
+     - func FF, sign-off
+     - func FF, model
+     - shift SS, sign-off
+     - shift SS, model
+     - shift FF, sign-off
+     - shift FF, model
+   * - op_inputs
+     - setup
+     - 250.950
+     - 250.949
+     - 393.055
+     - 393.055
+     - 5700.950
+     - 5700.949
+     - 5843.056
+     - 5843.056
+   * - op_inputs
+     - hold
+     - 56.581
+     - 56.581
+     - 9.954
+     - 9.954
+     - 56.581
+     - 56.581
+     - 9.954
+     - 9.954
+   * - op_outputs
+     - setup
+     - 299.421
+     - 299.421
+     - 410.314
+     - 410.314
+     - 5749.422
+     - 5749.420
+     - 5860.314
+     - 5860.313
+   * - op_outputs
+     - hold
+     - 117.316
+     - 117.316
+     - 57.831
+     - 57.831
+     - 117.316
+     - 117.316
+     - 57.831
+     - 57.831
+   * - psum_inputs
+     - setup
+     - 40.866
+     - 40.866
+     - 186.015
+     - 186.015
+     - 5690.866
+     - 5690.865
+     - 5836.014
+     - 5836.014
+   * - psum_inputs
+     - hold
+     - 20.133
+     - 20.133
+     - 7.392
+     - 7.392
+     - 20.133
+     - 20.133
+     - 7.392
+     - 7.392
+   * - psum_outputs
+     - setup
+     - 93.372
+     - 93.373
+     - 216.145
+     - 216.145
+     - 5743.373
+     - 5743.372
+     - 5866.146
+     - 5866.145
+   * - psum_outputs
+     - hold
+     - 92.688
+     - 92.688
+     - 38.398
+     - 38.398
+     - 92.688
+     - 92.688
+     - 38.398
+     - 38.398
+   * - ring_inputs
+     - setup
+     - 5526.608
+     - 5526.608
+     - 5717.769
+     - 5717.769
+     - 5526.608
+     - 5526.608
+     - 5717.769
+     - 5717.769
+   * - ring_inputs
+     - hold
+     - 34.636
+     - 34.636
+     - 8.904
+     - 8.904
+     - 34.636
+     - 34.636
+     - 8.904
+     - 8.904
+   * - ring_outputs
+     - setup
+     - 5812.324
+     - 5812.324
+     - 5892.949
+     - 5892.948
+     - 5812.324
+     - 5812.324
+     - 5892.949
+     - 5892.948
+   * - ring_outputs
+     - hold
+     - 91.418
+     - 91.418
+     - 43.412
+     - 43.412
+     - 91.418
+     - 91.418
+     - 43.412
+     - 43.412
+   * - scan_inputs
+     - setup
+     - 273.703
+     - 273.703
+     - 374.964
+     - 374.964
+     - 5723.704
+     - 5723.704
+     - 5824.964
+     - 5824.964
+   * - scan_inputs
+     - hold
+     - 5.085
+     - 5.084
+     - 4.752
+     - 4.752
+     - 5.085
+     - 5.084
+     - 4.752
+     - 4.752
+   * - scan_outputs
+     - setup
+     - 234.174
+     - 234.175
+     - 351.265
+     - 351.265
+     - 5666.559
+     - 5666.559
+     - 5797.225
+     - 5797.225
+   * - scan_outputs
+     - hold
+     - 124.087
+     - 124.088
+     - 58.129
+     - 58.129
+     - 124.087
+     - 124.088
+     - 58.129
+     - 58.129
+
+At TT the models pass in the same way, within 0.002 ps. With only the late model read, as a single library, the output groups show 31.2 to 74.9 ps more hold slack than the sign-off run at SS and 16.0 to 42.0 ps at FF, which is why the early models are needed.
+
+
+The read-back now compares each port group of the models with the flat timing of the netlist, SPEF and SDC that it runs with the sign-off run's reference registers, and checks that flat figure against the sign-off run's listing. Where the listing gives the group's worst endpoint a path from a port of the group, the two must agree to 0.5 ps. Where it gives that endpoint a worse path from another start, as for ring_rst_n to u_ring.features[15]_reg/D in shift, the listing cannot show the group's path and the flat figure stands. A model passes when it is at most 0.1 ps above the flat figure and at most 5 ps below.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off run's report.json did not exist when the read-back ran, so the check of the GDS checksum and of the mean clock arrivals was not repeated on these views. The whole of scripts/readback.sh has not run on the new models. The shift applies at the port drivers and loads of the SDC, and no parent with other drivers, other loads or a real clock network above the block was timed with the models. The read-back parent is built in the same way as the one that flow/model_margins.tcl times, so it confirms the shift against the sign-off run but is not an independent model of a parent. The models of revision 1.1 were not written, since the ECO's final database does not exist yet. The check of flow/model_margins.tcl was seen to fail once, and the new group comparison of the read-back once (a group figure of a func SS model raised by 1 ps gave ``psum_inputs setup model 0.041866 flat 0.040866 diff 1.0 ps FAIL`` and exit status 2). The k-factor and scaled-parasitics trials ran on the scratch netlist only. Every figure that passes through an SRAM rests on the typical-only fakeram views and is an estimate.

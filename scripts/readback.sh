@@ -24,7 +24,7 @@ needed=("$views/$top.gds" "$views/$top.lef" "$views/$top.v" "$views/$top.spef" "
 for mode in $modes; do
     needed+=("$views/${top}_$mode.sdc")
     for corner in $corners; do
-        needed+=("$views/${top}_${mode}_$corner.lib")
+        needed+=("$views/${top}_${mode}_$corner.lib" "$views/${top}_${mode}_${corner}_min.lib")
         for report in setup.rpt hold.rpt sta.tsv; do
             needed+=("$signoff/timing/$mode/$corner/$report")
         done

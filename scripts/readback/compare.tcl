@@ -54,29 +54,6 @@ proc signoff_worst {mode corner check} {
     return $listed
 }
 
-# worst slack of a port group in the sign-off run: the endpoints whose worst path starts
-# at one of the group's inputs or ends at one of its outputs
-proc signoff_group {mode corner group check patterns} {
-    set side [expr {$check eq "setup" ? "max" : "min"}]
-    set output [string match *_outputs $group]
-    set worst {}
-    foreach line [lines $::signoff/timing/$mode/$corner/sta.tsv slack] {
-        set fields [split $line \t]
-        lassign $fields - path_side kind - slack endpoint startpoint
-        if {$path_side ne $side || [string match output* $kind] != $output} continue
-        set port [expr {$output ? $endpoint : $startpoint}]
-        foreach pattern $patterns {
-            if {[string match $pattern $port]} {
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-                break
-            }
-        }
-    }
-    return $worst
-}
-
 puts "Read-back of the hand-off views against the sign-off run in $signoff"
 puts ""
 
@@ -185,41 +162,73 @@ foreach mode $modes {
 }
 puts ""
 
-# Liberty models in a parent, port group by port group
-set groups {
-    op_inputs {op_valid op_stream* op_data*}
-    op_outputs {op_credit* op_link_up}
-    psum_inputs {psr_req_ready psr_rsp_valid psr_rsp_data* psw_ready}
-    psum_outputs {psr_req_valid psr_req_addr* psr_rsp_ready psw_valid psw_addr* psw_data*}
-    ring_inputs {ring_in_valid ring_in_data*}
-    ring_outputs {ring_out_valid ring_out_data*}
-    scan_inputs {scan_in*}
-    scan_outputs {scan_out*}
+# the sign-off run's listed path at each endpoint, {side endpoint} -> {slack startpoint}
+proc listed_paths {mode corner} {
+    set key listed_${mode}_$corner
+    if {![info exists ::$key]} {
+        set ::$key {}
+        foreach line [lines $::signoff/timing/$mode/$corner/sta.tsv slack] {
+            lassign [split $line \t] - side - - slack endpoint startpoint
+            set path [list $side $endpoint]
+            if {![dict exists [set ::$key] $path] || $slack < [lindex [dict get [set ::$key] $path] 0]} {
+                dict set ::$key $path [list $slack $startpoint]
+            }
+        }
+    }
+    return [set ::$key]
 }
+
+# Liberty models in a parent, port group by port group, against the flat timing of the
+# netlist with the sign-off run's reference registers. The flat figure of a group must be
+# the sign-off run's at its worst endpoint, unless the run lists a worse path there from
+# another start, which hides the group's path (ring_rst_n in shift).
+source scripts/readback/groups.tcl
 puts "Liberty models, worst slack in ns of each port group, with the parent's input and output"
-puts "delays counted from the sign-off run's reference arrivals (pass within 5 ps)"
+puts "delays counted from the sign-off run's reference arrivals, against the flat netlist with the"
+puts "sign-off run's reference registers (pass: model at most 0.1 ps above and 5 ps below)"
 set model_rows {}
+set group_rows {}
 foreach mode $modes {
     foreach corner $corners {
         set log $out/liberty_${mode}_$corner.log
+        set flat_log $out/netlist_${mode}_${corner}_signoff_references.log
         set handle [open $out/model_ports_${mode}_$corner.txt]
         set model_ports [split [string trim [read $handle]] \n]
         close $handle
         set abstract_ports [lsort -dictionary [lmap line [split [string trim [lindex $contents 0]] \n] {lindex [split $line] 0}]]
         puts [format "  %s %s: %s, %s" $mode $corner [lrange [only $log MODEL $mode $corner] 3 end] \
             "ports equal to the abstract's signal pins [verdict [expr {$model_ports eq $abstract_ports}]]"]
+        set early [only $log EARLY $mode $corner]
+        puts [format "  %s %s: early model %s %s" $mode $corner [lrange $early 3 end] [verdict [expr {[lindex $early 3] eq "same"}]]]
+        set listed [listed_paths $mode $corner]
         set worst_diff {}
-        dict for {group patterns} $groups {
+        dict for {group patterns} $port_groups {
             foreach check {setup hold} {
-                set line [only $log GROUP $mode $corner $group $check]
-                set model [lindex $line 5]
-                set reference [signoff_group $mode $corner $group $check $patterns]
-                if {$model eq "none" || $reference eq ""} {
-                    puts [format "    %-14s %-6s model %-10s sign-off %-10s %s" $group $check $model [expr {$reference eq "" ? "none" : $reference}] [verdict [expr {$model eq "none" && $reference eq ""}]]]
+                set side [expr {$check eq "setup" ? "max" : "min"}]
+                set model [lindex [only $log GROUP $mode $corner $group $check] 5]
+                lassign [lrange [only $flat_log GROUP $mode $corner $group $check] 5 7] flat start end
+                if {$model eq "none" || $flat eq "none"} {
+                    puts [format "    %-14s %-6s model %-10s flat %-10s %s" $group $check $model $flat [verdict [expr {$model eq "none" && $flat eq "none"}]]]
                     continue
                 }
-                set diff [expr {$model - $reference}]
-                puts [format "    %-14s %-6s model %10.6f sign-off %10.6f diff %7s ps %s" $group $check $model $reference [ps $diff] [verdict [expr {abs($diff) <= 0.005}]]]
+                set pass 1
+                if {![dict exists $listed [list $side $end]]} {
+                    set note "$end not listed by the sign-off run"
+                    set pass 0
+                } else {
+                    lassign [dict get $listed [list $side $end]] listed_slack listed_start
+                    if {$listed_start eq $start} {
+                        set note "sign-off [format %.6f $listed_slack]"
+                        set pass [expr {abs($flat - $listed_slack) <= 0.0005}]
+                    } else {
+                        set note "sign-off lists [format %.6f $listed_slack] from $listed_start"
+                        set pass [expr {$listed_slack <= $flat + 0.0005}]
+                    }
+                }
+                set diff [expr {$model - $flat}]
+                set pass [expr {$pass && $diff <= 0.0001 && $diff >= -0.005}]
+                puts [format "    %-14s %-6s model %10.6f flat %10.6f diff %7s ps %s (%s)" $group $check $model $flat [ps $diff] [verdict $pass] $note]
+                lappend group_rows [list $mode $corner $group $check [ps $flat] [ps $model] [ps $diff]]
                 if {$worst_diff eq "" || abs($diff) > abs($worst_diff)} {
                     set worst_diff $diff
                     set worst_group "$group $check"
@@ -265,6 +274,7 @@ puts $handle ".. generated by scripts/readback.sh"
 puts $handle ""
 table $handle "Worst slack (ns)" {Mode Corner Check Sign-off "Own references" Delivered Bound} $flat_rows
 table $handle "Liberty models" {Mode Corner "Largest difference (ps)" "Port group"} $model_rows
+table $handle "Liberty models by port group (ps)" {Mode Corner Ports Check Sign-off Model Difference} $group_rows
 set clock_rows {}
 foreach row $latency_rows {
     lassign $row mode corner clock count earliest mean latest

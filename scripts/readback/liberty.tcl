@@ -5,15 +5,24 @@ set mode $::env(MODE)
 set tag $::env(CORNER)
 set top ledger_mlpb
 
-# the model, and the kit's buffer that drives the ports
+# the late and early models, and the kit's buffer that drives the ports
 read_liberty [string map [list _SS_ _${tag}_] $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz]
-read_liberty $views/${top}_${mode}_$tag.lib
-set cell [get_lib_cells */$top]
+read_liberty -max $views/${top}_${mode}_$tag.lib
+read_liberty -min $views/${top}_${mode}_${tag}_min.lib
+set cell [get_lib_cells ${top}_${mode}_$tag/$top]
 
-set arcs {}
-foreach arc_set [$cell timing_arc_sets] {
-    dict incr arcs [string map {" " _} [$arc_set role]]
+# the early model must have the same arcs as the late one
+proc arc_roles {cell} {
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+        dict incr arcs [string map {" " _} [$arc_set role]]
+    }
+    return [lsort -stride 2 $arcs]
 }
+set arcs [arc_roles $cell]
+set early_arcs [arc_roles [get_lib_cells ${top}_${mode}_${tag}_min/$top]]
+puts "EARLY $mode $tag [expr {$early_arcs eq $arcs ? "same" : "different"}] arcs [join $early_arcs]"
+
 set ports {}
 set iterator [$cell liberty_port_iterator]
 while {[$iterator has_next]} {
@@ -79,8 +88,8 @@ foreach command {set_input_delay set_output_delay} {
     interp alias {} $command {} port_delay $command
 }
 
-# the SRAM derates name cells that the parent does not have, and the model is timed
-# as written, with no derate on its own arcs
+# the SRAM derates name cells that the parent does not have, and the models carry the
+# block's derates, so their own arcs take none
 rename set_timing_derate set_timing_derate_kept
 proc set_timing_derate {args} {
     if {[llength $args] > 3} return
@@ -99,29 +108,5 @@ set_operating_conditions -analysis_type on_chip_variation
 set_cmd_units -time ns
 
 # worst slack of each port group, with its paths
-set groups {
-    op_inputs {op_valid op_stream* op_data*}
-    op_outputs {op_credit* op_link_up}
-    psum_inputs {psr_req_ready psr_rsp_valid psr_rsp_data* psw_ready}
-    psum_outputs {psr_req_valid psr_req_addr* psr_rsp_ready psw_valid psw_addr* psw_data*}
-    ring_inputs {ring_in_valid ring_in_data*}
-    ring_outputs {ring_out_valid ring_out_data*}
-    scan_inputs {scan_in*}
-    scan_outputs {scan_out*}
-}
-set report $out/liberty_${mode}_$tag.rpt
-file delete $report
-dict for {group patterns} $groups {
-    set direction [expr {[string match *_inputs $group] ? "-from" : "-to"}]
-    foreach {check side} {setup max hold min} {
-        set paths [find_timing_paths $direction [get_ports $patterns] -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-        if {![llength $paths]} {
-            puts "GROUP $mode $tag $group $check none"
-            continue
-        }
-        set worst [lindex $paths 0]
-        puts [format "GROUP %s %s %s %s %.6f %d %s" $mode $tag $group $check [get_property $worst slack] \
-            [llength $paths] [get_full_name [get_property $worst [expr {$direction eq "-from" ? "startpoint" : "endpoint"}]]]]
-        report_checks $direction [get_ports $patterns] -path_delay $side -digits 4 >> $report
-    }
-}
+source scripts/readback/groups.tcl
+report_groups "$mode $tag" $out/liberty_${mode}_$tag.rpt

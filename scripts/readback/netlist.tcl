@@ -59,7 +59,11 @@ foreach {check side} {setup max hold min} {
     puts [format "WORST %s %s %s %s %.6f %s" $mode $tag $label $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
+# the worst slack of each port group, which the sign-off run's list of one path an
+# endpoint can hide behind a worse path from another port
 if {$label ne "delivered"} {
+    source scripts/readback/groups.tcl
+    report_groups "$mode $tag" $prefix.groups.rpt
     exit
 }
 

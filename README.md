@@ -57,9 +57,9 @@ RTL freeze is declared at commit 7ffc462. From there the outline in doc/specific
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
 
-Open: revision 1.1 (above), which is placed but not routed or signed off, and the Liberty models' missing derates (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
+Open: revision 1.1 (above), which is placed but not routed or signed off, and a full run of the views with the new models (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
 
-Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models of build/views are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out (runs/handoff.rst), so the level above must add them. scripts/readback.sh also reports ring_inputs setup in shift 10.5 to 19.5 ps below the sign-off run, because the sign-off listing keeps one path per endpoint and in shift lists the path from ring_rst_n on the worst ring input's register, so the read-back compares against another endpoint. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
+Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models that release 1.0 was handed off with (runs/release.rst) are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out. flow/views.tcl now shifts each arc of a written model to the block's flat timing with the derates (flow/model_margins.tcl) and writes an early model beside each late one, and in a read-back of the release database the new models came within 0.002 ps of the sign-off run in every port group, both modes, at SS, TT and FF (runs/handoff.rst). That read-back ran from views written in a scratch folder and without its two sections that need the sign-off run's report.json, and `make views` has not yet been run with the new script in a full `make signoff`. The read-back now compares shift ring_inputs setup with the flat figure of the worst ring input, since the sign-off listing gives that endpoint the path from ring_rst_n. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
 
 ## Use
 
