@@ -133,6 +133,15 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,222
+   * - :doc:`release`, release 1.0 rebuilt and signed off with the release bars (faults 6 of 6), SIGNOFF PASS
+     - 9586259
+     - sign-off
+     - +23.7
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 10,222
    * - :doc:`revision11`, revision 1.1 ECO placed and repaired, placement parasitics (estimate)
      - cf11915
      - ECO placement

@@ -103,6 +103,17 @@ Record of the release run
 
 Against the build of the recorded run, the synthesized netlist, the floorplan, placed and clock-tree databases, the split database and the final netlist are byte-identical. Of the views, the LEF, the netlist, both SDCs, the three func models and the shift model at TT are byte-identical; the SPEF differs only in its date line; the shift models at SS and FF differ only in the order of the four timing groups of ring_rst_n (the same lines, sorted, with the two clocks' groups swapped), which write_timing_model writes in an order that varies from run to run; and the GDS differs in bytes, while KLayout's strmcmp finds the two layouts equal (it was seen to fail once against another layout). The read-back of runs/handoff.rst was not repeated on these views.
 
+Release bars
+------------
+
+The release run of 9f218fc left out the sign-off command's release bars, so the fault of the power-ratio own check, which runs only with them, was not run (faults 5 of 5). The release database was later rebuilt from the same scripts with ``make views THREADS=8`` in an empty build folder on commit 3037f0d, and its 6_final.odb came out byte-identical to the recorded one (SHA-256 dc4a3ffd). ``make signoff-release SIGNOFF_FLAGS=--release THREADS=4`` was then run on it at commit 9586259, whose RTL, constraints and flow scripts are those of the release (later commits add revision 1.1 beside them). The command ended::
+
+    PASS  faults       6 of 6 items passed, 3222 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledger_mlpb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with every figure equal to the release run's (setup +23.7 ps at SS, hold +1.1 ps at FF, 66,852 cells, 58.76 mW). The result lines are in runs/excerpts/signoff_9586259_release.txt. The own checks of the same make run ended OWN CHECKS PASS with the figures of the release (16 of 16 chains, 0 of 450 samples, 55.3%, 14.72%, idle 12.8%, half load 58.9%).
+
 Known limits
 ------------
 

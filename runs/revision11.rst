@@ -1,7 +1,7 @@
 Revision 1.1: the ECO of the job counters
 =========================================
 
-Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make views THREADS=8`` on commit 3037f0d in an empty build folder, and it came out byte-identical to the recorded one. The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. This record covers the stages through placement. The ECO has not been routed, and revision 1.1 is not signed off.
+Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make views THREADS=8`` on commit 3037f0d in an empty build folder, and it came out byte-identical to the recorded one. The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. ``make eco-place THREADS=2`` on commit cf11915 ran the four stages through placement in 18 minutes, with the patched synthesis up to date (patch 8 min, scan under 1, clock 3, placement 6), and the figures below are those of that run. This record covers the stages through placement. The ECO has not been routed, and revision 1.1 is not signed off.
 
 Route method
 ------------

@@ -4,7 +4,7 @@ Ledger-MLPB is the backward-data unit of a gated MLP: for a block of 16 tokens i
 
 ![Routed layout](runs/routed.png)
 
-Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of that commit, in an empty build folder, ran every stage from synthesis to the views in 3 h 8 min and ended SIGNOFF PASS with 30 groups passed and signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. Later commits add revision 1.1 and change make targets, scripts/own_checks.sh and records, and leave every database of release 1.0 as it was: a rebuild on commit 3037f0d gave a final database byte-identical to the recorded one. The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
+Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed off**: `make signoff THREADS=8` from a clean clone of that commit, in an empty build folder, ran every stage from synthesis to the views in 3 h 8 min and ended SIGNOFF PASS with 30 groups passed and signoff/pending empty, and every own check passed. Its RTL, constraints, flow and sign-off configuration are those of commit e0ed4f8, whose run `make signoff SIGNOFF_FLAGS=--record THREADS=8` made the figures below (runs/routed.rst, section of e0ed4f8) and runs/signoff.csv, and the clean run gave those figures again. Later commits add revision 1.1 and change make targets, scripts/own_checks.sh and records, and leave every database of release 1.0 as it was: a rebuild on commit 3037f0d gave a final database byte-identical to the recorded one. A later run with the command's release bars, `make signoff-release SIGNOFF_FLAGS=--release THREADS=4` on commit 9586259 on a rebuilt, byte-identical database, also ended SIGNOFF PASS, with 6 of 6 faults caught, the power-ratio fault included (runs/release.rst, Release bars). The power and IR figures, and every timing path through an SRAM, rest on the typical-only SRAM views and are estimates. The RTL is frozen at commit 7ffc462.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
