@@ -164,7 +164,7 @@ Partial-sum ports
 
 The three channels (read request, read response and write) are valid/ready channels with a ready latency of two cycles. A beat may be presented in cycle n+2 only if ready was high in cycle n, and the receiver must take every beat presented. Ready may change in any cycle, and a receiver that lowers ready keeps room for the beats that the two earlier cycles allowed. No ready input steers a register in the cycle that it arrives, so each partial-sum signal is pin to flip-flop.
 
-The scratchpad answers read requests in request order. Each response is presented within 64 cycles of its request's beat, counting only cycles in which ``psr_rsp_ready`` allowed a response (its maximum response latency). The block keeps ``psr_rsp_ready`` high while it is out of reset, because it reserves room for the response of every request it presents. A response that arrives while no read is outstanding is discarded. After a core reset the block presents no read request in the first 64 cycles, so that responses to requests from before the reset are discarded.
+The scratchpad answers read requests in request order. Each response is presented within 64 cycles of its request's beat, counting only cycles in which ``psr_rsp_ready`` allowed a response (its maximum response latency). The block keeps ``psr_rsp_ready`` high while it is out of reset, because it reserves room for the response of every request it presents. A response that arrives while no read is outstanding is discarded. After a core reset the block presents no read request in the first 64 cycles after ``psr_rsp_ready`` rises, so that responses to requests from before the reset are discarded.
 
 Address map
 ~~~~~~~~~~~
@@ -226,7 +226,7 @@ The register ring carries 64-bit packets from node to node, one per ring cycle, 
      - data
      - Write data, or the read data in the packet that a read returns.
 
-Each packet for this node leaves it with seen set. A read is always accepted and leaves with its data field replaced. A write to a ring-side register is always accepted. A write that must cross to the core (a sigmoid-table word or CONTROL) is accepted only when no earlier crossing is still open and the core is out of reset. Otherwise it is refused and has no effect. A crossing takes at most eight ring cycles once the core is out of reset, except that a TABLE write waits while the derivative unit reads the table. A master that spaces its core writes by eight ring cycles therefore sees none refused while the core runs and no pass reads the table. A CONTROL write with bit 0 clear crosses like START and does nothing.
+Each packet for this node leaves it with seen set. A read is always accepted and leaves with its data field replaced. A write leaves with its data unchanged. A write to a ring-side register is always accepted. A write that must cross to the core (a sigmoid-table word or CONTROL) is accepted only when no earlier crossing is still open and the core is out of reset. Otherwise it is refused and has no effect. A crossing takes at most eight ring cycles once the core is out of reset, except that a TABLE write waits while the derivative unit reads the table. A master that spaces its core writes by eight ring cycles therefore sees none refused while the core runs and no pass reads the table. A CONTROL write with bit 0 clear crosses like START and does nothing.
 
 While the ring domain is in reset the node forwards nothing: ``ring_out_valid`` is low and arriving packets are lost.
 
@@ -310,23 +310,42 @@ Unused bits read as zero and writes to them are ignored. A read or write of an a
      - The core domain is in reset.
    * - 2
      - RING_ABANDONED
-     - Sticky: the ring side abandoned a crossing because the core went into reset. Cleared by a write to STATUS.
+     - Sticky: the ring side abandoned a TABLE or CONTROL crossing because the core went into reset. Cleared by a write to STATUS.
    * - 3
      - CORE_ABANDONED
      - The core side abandoned a status transfer because the ring went into reset. Cleared by the next accepted START.
    * - 4
      - START_REFUSED
-     - A START was refused, because a job was running or the configuration was illegal. Cleared by the next accepted START.
+     - A START was refused, because a job ran in the cycle before or the configuration was illegal. Cleared by the next accepted START.
    * - 15:8
      - JOBS_DONE
      - Number of jobs completed since the core reset, modulo 256.
 
-Bits 0, 3, 4 and 15:8 are published by the core to the ring side whenever they change, through a handshake. A read returns the last value published, so it may lag the core by up to twelve ring cycles. After a ring reset they read as zero until the core publishes again, within twelve ring cycles, and while CORE_IN_RESET is set they read as zero.
+Bits 0, 3, 4 and 15:8 are published by the core to the ring side whenever they change, through a handshake. A read returns the last value published, so it may lag the core by up to twelve ring cycles. After a ring reset they read as zero until the core publishes again, within twelve ring cycles of ``ring_rst_n`` rising, and while CORE_IN_RESET is set they read as zero.
+
+The bits that one event changes may be published in two transfers: at a job's end BUSY clears before JOBS_DONE and the counts advance, and at an accepted START, START_REFUSED and CORE_ABANDONED clear before BUSY is set. Software that waits for a job waits for JOBS_DONE to advance.
 
 Jobs
 ~~~~
 
-A job runs from an accepted START to the last result word presented on the write port. START is accepted when no job is running and the configuration is legal: W a multiple of 8 from 64 to 16384 and F from 1 to 65535. The core then copies WIDTH, FEATURES, PSUM_BASE and OUT_BASE, sets BUSY and raises ``op_link_up`` if it was low. Otherwise START is refused in the core, START_REFUSED is set, and the running job, if any, is not disturbed. A write of WIDTH, FEATURES, PSUM_BASE or OUT_BASE during a job changes the registers but not the running job. It takes effect at the next START.
+A job runs from an accepted START to the last result word presented on the write port. START is accepted only if no job ran in the cycle before and the configuration is legal, so the earliest START after a job is accepted two cycles after its last result word. The configuration is legal when F is from 1 to 65535 and W is a multiple of 8 from 64 up to the largest width whose 16·G·B partial words fit the 2^16 words of the address space.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - LANES
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Largest W
+     - 12288
+     - 16384
+     - 10240
+     - 12288
+
+When START is accepted, the core copies WIDTH, FEATURES, PSUM_BASE and OUT_BASE, sets BUSY and raises ``op_link_up`` if it was low. Otherwise START is refused in the core, START_REFUSED is set, and the running job, if any, is not disturbed. A write of WIDTH, FEATURES, PSUM_BASE or OUT_BASE during a job changes the registers but not the running job. It takes effect at the next START.
 
 Job counters
 ~~~~~~~~~~~~
@@ -350,7 +369,7 @@ START is accepted in the clk cycle that begins with the fourth rising edge of ``
 
 At an accepted START the running counts clear. At the job's end both are published to the ring side together with the JOBS_DONE count of that job, so a read returns the counts of the last completed job, with the same lag of up to twelve ring cycles as the other status bits, and both always belong to the job that JOBS_DONE counts. A read of one counter is a single access, so two reads can return the counts of two jobs when a job ends between them. Software that needs both counts of one job reads STATUS, then JOB_CYCLES and STALL_CYCLES, then STATUS again, and repeats the reads if JOBS_DONE changed. Until the first job completes after a core reset both registers read zero.
 
-A job cut by a core reset is not published. A core reset clears both counts, as it clears JOBS_DONE, and while CORE_IN_RESET is set they read as zero. A ring reset clears the ring side's copy, which reads zero until the core publishes again, within twelve ring cycles, with the counts of the last completed job.
+A job cut by a core reset is not published. A core reset clears both counts, as it clears JOBS_DONE, and while CORE_IN_RESET is set they read as zero. A ring reset clears the ring side's copy, which reads zero until the core publishes again, within twelve ring cycles of ``ring_rst_n`` rising, with the counts of the last completed job.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -383,9 +402,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each passes a two-stage synchronizer in its own domain, and registers reset synchronously. The synchronized reset is ORed into every clock-gate enable, so gated registers are reset too. Each domain keeps its state while the other is in reset.
 
-A core reset ends the running job. The partials of a job cut by a core reset are undefined, and so are its result words. While the core is in reset, ``op_link_up``, ``op_credit``, ``psr_req_valid``, ``psr_rsp_ready`` and ``psw_valid`` are low, offered words and responses are ignored, and the ring node refuses core writes. Within three cycles of ``rst_n`` falling these outputs are low. After the reset ends the block takes no operand word until a new START, presents no read for 64 cycles and discards any response with no read outstanding. The sigmoid table keeps its contents through either reset.
+A core reset ends the running job. The partials of a job cut by a core reset are undefined, and so are its result words. While the core is in reset, ``op_link_up``, ``op_credit``, ``psr_req_valid``, ``psr_rsp_ready`` and ``psw_valid`` are low, offered words and responses are ignored, and the ring node refuses core writes. Within three cycles of ``rst_n`` falling these outputs are low. After the reset ends the block takes no operand word until a new START, presents no read in the first 64 cycles after ``psr_rsp_ready`` rises and discards any response with no read outstanding. The sigmoid table keeps its contents through either reset.
 
-A ring reset clears WIDTH, FEATURES, PSUM_BASE, OUT_BASE and the ring-side status. A crossing open at that moment is abandoned by the core, which records CORE_ABANDONED if it was a status transfer. A TABLE or CONTROL write whose crossing is cut by either reset may or may not have taken effect, and software repeats it. A core reset during an open crossing makes the ring side abandon it and set RING_ABANDONED. After either reset each side starts its next handshake with request and acknowledge low, so no stale acknowledge is taken.
+A ring reset clears WIDTH, FEATURES, PSUM_BASE, OUT_BASE and the ring-side status. A crossing open at that moment is abandoned by the core, which records CORE_ABANDONED if it was a status transfer. A TABLE or CONTROL write whose crossing is cut by either reset may or may not have taken effect, and software repeats it. A core reset during an open TABLE or CONTROL crossing makes the ring side abandon it and set RING_ABANDONED. After either reset each side starts its next handshake with request and acknowledge low, so no stale acknowledge is taken.
 
 Scan
 ----

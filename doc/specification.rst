@@ -8,7 +8,7 @@ The ports, registers and protocols are given in the interface document. This doc
 Computation
 -----------
 
-W is the model width, a multiple of 8 from 64 to 16384, and F is the job's number of hidden features, from 1 to 65535. LANES (L) is a parameter of the RTL from 3 to 6. A pass covers L hidden features, one per lane, for all 16 tokens. Lane l owns feature j = L·p + l in pass p, so the passes run through the hidden dimension in ascending order and each partial receives its terms in ascending order of j. When F is not a multiple of L, the last pass holds Lp = F - L(P-1) features, and the terms of its absent features are skipped. A skipped term leaves the sum's bits unchanged, which adding a zero would not always do.
+W is the model width, a multiple of 8 from 64 up to the largest width whose partials fit the 2^16 words of the scratchpad address space (16·G·B words with B = ceil(L/4), so 12288 at L = 3 and 6, 16384 at L = 4 and 10240 at L = 5), and F is the job's number of hidden features, from 1 to 65535. LANES (L) is a parameter of the RTL from 3 to 6. A pass covers L hidden features, one per lane, for all 16 tokens. Lane l owns feature j = L·p + l in pass p, so the passes run through the hidden dimension in ascending order and each partial receives its terms in ascending order of j. When F is not a multiple of L, the last pass holds Lp = F - L(P-1) features, and the terms of its absent features are skipped. A skipped term leaves the sum's bits unchanged, which adding a zero would not always do.
 
 Lane l takes input column i = L·q + l of column group q, and there are G = ceil(W/L) groups. When W is not a multiple of L, the last group has absent lanes, whose results are ignored and written as zero.
 
@@ -119,7 +119,7 @@ For each element (t, j) of a pass the derivative unit computes nine BF16 steps, 
      - e·d
      - Result
 
-The table index of g is index(g) = 256·sign(g) + min(255, floor(|g|·32)), where sign(g) is g's sign bit, |g| of a zero or subnormal is 0, and an infinity or NaN gives 255. Entry n of the table is at word n div 2 of the sigmoid table, in bits 15:0 for even n and 31:16 for odd n. The table's contents are data that software loads over the register ring, and a table value is read as a BF16 operand by the rules above. The testbench loads entry 256·s + k with the BF16 value of sigmoid((-1)^s·(k + 0.5)/32), rounded to nearest even.
+The table index of g is index(g) = 256·sign(g) + min(255, floor(|g|·32)), where sign(g) is g's sign bit, |g| of a zero or subnormal is 0, and an infinity or NaN takes 255 as the second term, so its sign still selects the half of the table. Entry n of the table is at word n div 2 of the sigmoid table, in bits 15:0 for even n and 31:16 for odd n. The table's contents are data that software loads over the register ring, and a table value is read as a BF16 operand by the rules above. The testbench loads entry 256·s + k with the BF16 value of sigmoid((-1)^s·(k + 0.5)/32), rounded to nearest even.
 
 Units
 -----
@@ -174,7 +174,7 @@ Schedule
 
 The lanes run down(0), down(1), sweep(0), down(2), sweep(1) and so on, and end with sweep(P-2) and sweep(P-1). The derivative of pass p runs during down(p+1), so a sweep never waits for it. The derivative of the last pass runs during sweep(P-2), at a lower priority than that sweep's reads of the gradient buffer. With a single pass the derivative has nothing to hide behind, and that one bubble is accepted.
 
-A pass takes 8W + 16·L·G cycles plus the phase changes, which at L = 3 and W = 256 is 24.1W, so the workload (8 passes at W = 256) is expected to take close to 24 cycles per pass per unit of W, against the specification's goal of at most 25.0. The workload run of the testbench prints ``FIGURE cycles_per_width N``, the cycles from the first operand accepted to the last result word presented, divided by the passes and by W.
+A pass takes 8W + 16·L·G cycles plus the phase changes, which at L = 3 and W = 256 is 24.1W, so the workload (8 passes at W = 256) is expected to take close to 24 cycles per pass per unit of W, against the specification's goal of at most 25.0 with read responses up to 30 cycles after their requests. The workload run of the testbench prints ``FIGURE cycles_per_width N``, the cycles from the first operand accepted to the last result word presented, divided by the passes and by W.
 
 The lanes need these operand rates at L up to 4: one dy word every four cycles during a down reduction, one down-weight word every 16 cycles, one gate/up word every 16 cycles during a sweep, and 16 pre-activation words a pass. The partial-sum ports carry 16·B reads and 16·B writes per column group of 16·L cycles.
 
@@ -269,7 +269,7 @@ Clock tree
 
 Each clock has a buffered tree in LVT, routed on M4 to M7. Its sinks are the clock gates, the SRAM clock pins and one buffer that drives every ungated register of the clock. The RTL instantiates RVT clock gates (ICGx1_ASAP7_75t_R), and the tree takes their LVT twin, because an RVT gate is about three times slower at SS than at FF while an LVT buffer is less than twice as slow, which moved the gated registers against the ungated ones from corner to corner. A gated branch that arrives early against the 75th percentile of all register arrivals at SS takes delay buffers behind its outermost gate, where they stop with the gate. Each SRAM clock pin has a buffer of its own beside the pin, and more where the SRAM arrives more than 30 ps before the registers' mean.
 
-Registers on port paths are brought within 20 ps of the mean arrival at SS, since the port budgets count from the mean. An early one takes a delay at its clock pin. A late one moves to a leaf of its own group within 40 um that arrives near the mean, or else up its tree, one level at a time, as long as the clock slew at its pin stays within 65 ps at SS. Other registers that miss setup at D while keeping 60 ps at their output take their clock up to five buffers later (useful skew).
+The port budgets count from the mean clock arrival, and a register on a port path must arrive within 50 ps of it. The flow aims at 20 ps at SS. An early register takes a delay at its clock pin. A late one moves to a buffer within 120 um that arrives nearer the mean, or up its tree one level at a time, straight or through a buffer of its own. A move is kept only while the clock slew at the pin stays within 50 ps at SS under placement parasitics and the level's other loads move by at most 10 ps. The slew bound lies 10 ps under the limit of 60 ps because a move estimated at 63.8 ps read 70.1 ps once routed, and the reach of 120 um is what the stream credit registers need, 105 to 108 um from the level above their leaf. In the routed release 1.0 the port registers lie within 38.7 ps of the mean at SS. Other registers that miss setup at D while keeping 60 ps at their output take their clock up to five buffers later (useful skew).
 
 Once the arrivals are known, the 15 core chains are laid out again over 15 regions of equal register count, five columns of the core each cut in three, and chain 15 over the ring registers. A chain visits whole leaves of the tree from the latest to the earliest arrival, so that a shift path either stays under one leaf buffer or goes to an earlier clock and needs no hold buffer, and it is turned so that it starts and ends on a leaf at the mean. Chain lengths and parities stay as stitched.
 
