@@ -314,14 +314,23 @@ dict for {net iterms} $taps {
     # a single new gate input costs the net no more than a buffer would, unless hold repair
     # may need its wire
     if {[llength $iterms] == 1 && ![string match SDF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+    # the buffer stands at the release's driver, so the release net gains a short stub and
+    # the long wire to the new loads is a new net that repair may buffer; placed at the
+    # loads, one tap left its release net at 464 ps of slew, which repair may not touch
+    if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+        set count 1
+    } else {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $iterms]
     }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $iterms]}]] [ord::dbu_to_microns [expr {$y / [llength $iterms]}]]]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
     set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     insert_buffer -buffer_cell $tap_buffer -net [get_nets [$net getName]] -load_pins $pins \
         -buffer_name eco_tap -net_name eco_tap -location $location
@@ -378,7 +387,8 @@ foreach corner {slow typical fast} {
 # repair sizes every cell on a path, so the release's cells are held while it runs, and a
 # move that would buffer in front of a held cell stops it (RSZ-3006), which is reported
 set before [llength [$block getInsts]]
-repair_design
+# margin as at global route: without it a new scan net ended at 327 ps against 320
+repair_design -slew_margin 20
 set_dont_touch $old_cells
 if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap} message]} {
     puts "place: setup repair stopped: $message"
