@@ -19,7 +19,15 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
  
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -162,8 +166,34 @@
+@@ -152,6 +156,7 @@
+   int lanes = 0;
+   int jobs_done = 0;
+ 
++  string case_folder = "tests/cases";
+   string case_prefix = "";
+   logic [31:0] case_config [0:15];
+   int case_width = 0;
+@@ -162,8 +167,34 @@
    int case_groups = 0;
    int case_step_words = 0;
  
@@ -54,7 +62,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
    task automatic fail(input string text);
      failures++;
      if (failures <= 20) $display("FAIL %0.1f ns %s: %s", $realtime, test_name, text);
-@@ -205,6 +235,7 @@
+@@ -205,6 +236,7 @@
      #(period_ns * 0.3);
      rst_n = 1'b1;
      jobs_done = 0;
@@ -62,7 +70,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
    endtask
  
    // both resets are low from power-up with both clocks running. nothing is
-@@ -227,8 +258,9 @@
+@@ -227,8 +259,9 @@
      logic [31:0] info;
      ring.read(INFO, info);
      lanes = info[7:0];
@@ -74,7 +82,16 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      if (lanes < 3 || lanes > 6) fail($sformatf("INFO gives LANES = %0d", lanes));
    endtask
  
-@@ -310,6 +342,8 @@
+@@ -252,7 +285,7 @@
+     int per_pass;
+     suffixes = '{".config.hex", ".table.hex", ".s0.hex", ".s1.hex", ".s2.hex", ".s3.hex",
+                  ".init.hex", ".expect.hex"};
+-    case_prefix = $sformatf("tests/cases/%s_L%0d", name, lanes);
++    case_prefix = $sformatf("%s/%s_L%0d", case_folder, name, lanes);
+     found = 1;
+     for (int n = 0; n < 8; n++) begin
+       if (!file_exists({case_prefix, suffixes[n]})) begin
+@@ -310,6 +343,8 @@
    task automatic configure(input int width, input int features, input int psum_base, input int out_base);
      write_register(WIDTH, width);
      write_register(FEATURES, features);
@@ -83,7 +100,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      write_register(PSUM_BASE, psum_base);
      write_register(OUT_BASE, out_base);
      check_register(WIDTH, width & 32'h7FFF);
-@@ -336,11 +370,116 @@
+@@ -336,11 +371,116 @@
      if ((status & ~STATUS_BITS) !== 32'h0) fail($sformatf("STATUS %h has unused bits set", status));
    endtask
  
@@ -200,7 +217,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      ports.link_allowed = 1;
      limit = $realtime + 300.0;
      while (op_link_up !== 1'b1 && $realtime < limit) @(posedge clk);
-@@ -363,6 +502,7 @@
+@@ -363,6 +503,7 @@
        fail($sformatf("%s: STATUS %h after the refused START, JOBS_DONE should stay %0d", reason, status, jobs_done));
      if (scratchpad.read_count != reads_before || scratchpad.write_count != writes_before)
        fail($sformatf("%s: partial-sum traffic after a refused START", reason));
@@ -208,7 +225,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
    endtask
  
    task automatic finish_job(input int timeout_cycles);
-@@ -375,8 +515,10 @@
+@@ -375,8 +516,10 @@
        finish_run();
      end
      jobs_done++;
@@ -219,7 +236,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
    endtask
  
    // every word taken and every credit back
-@@ -458,6 +600,7 @@
+@@ -458,6 +601,7 @@
        fail("traffic in the idle run");
      read_lanes();
      wait_status(STATUS_BITS, 32'h0, STATUS_LAG, "idle");
@@ -227,7 +244,23 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
    endtask
  
    task automatic test_backpressure();
-@@ -536,6 +679,7 @@
+@@ -479,10 +623,15 @@
+     run_case("wide");
+   endtask
+ 
++  // junk responses whenever no read is outstanding
+   task automatic test_partial();
+     watchdog_ns = 60000.0 + 30000.0 * period_ns;
+     boot(1);
++    scratchpad.stray_responses = 1;
+     run_case("partial");
++    $display("%0d stray responses, %0d of them in the cycle before a read request", scratchpad.strays,
++             scratchpad.strays_before_request);
++    if (scratchpad.strays_before_request == 0) fail("no stray response came in the cycle before a read request");
+   endtask
+ 
+   task automatic test_numeric();
+@@ -536,6 +685,7 @@
      // ring side while the core is in reset
      ring.wait_cycles(4);
      wait_status(CORE_IN_RESET, CORE_IN_RESET, STATUS_LAG, "core in reset");
@@ -235,7 +268,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      ring.write_once(9'h010, ring.table_words[16], accepted);
      if (accepted) fail("TABLE write accepted while the core is in reset");
      open_case("reset_b", found);
-@@ -634,14 +778,17 @@
+@@ -634,14 +784,17 @@
      fall_time = $realtime;
      ring.refusal_fails = 0;
      jobs_done++;
@@ -253,7 +286,36 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      check_register(WIDTH, 0);
      check_drained();
  
-@@ -734,6 +881,8 @@
+@@ -705,6 +858,18 @@
+     end
+   endtask
+ 
++  function automatic int partial_words(input int width);
++    return 16 * ceiling(width, lanes) * ceiling(lanes, 4);
++  endfunction
++
++  // the largest multiple of 8 up to 16384 whose partial region fits
++  function automatic int widest_width();
++    int width;
++    width = 16384;
++    while (partial_words(width) > 65536) width -= 8;
++    return width;
++  endfunction
++
+   task automatic test_control();
+     bit found;
+     logic [31:0] info;
+@@ -713,6 +878,9 @@
+     int single_psum_base;
+     int single_out_base;
+     string single_prefix;
++    int widest;
++    int reads_before_widest;
++    int writes_before_widest;
+     watchdog_ns = 80000.0 + 40000.0 * period_ns;
+     boot(1);
+ 
+@@ -734,6 +902,8 @@
      check_register(CONTROL, 0);
      write_register(9'h107, 32'hFFFF_FFFF);
      check_register(9'h107, 0);
@@ -262,13 +324,142 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
      check_register(9'h1FF, 0);
      ring.forward(ring.make_packet(2'd2, 7'd5, WIDTH, 32'h1111_2222),
                   ring.make_packet(2'd2, 7'd4, WIDTH, 32'h1111_2222));
-@@ -798,6 +947,138 @@
+@@ -796,10 +966,294 @@
+     start_job();
+     finish_job(job_timeout());
      check_drained();
-   endtask
- 
++
++    // the widest legal job is accepted and then cut by a core reset, since
++    // its operands would take too long to simulate
++    widest = widest_width();
++    configure(widest, 4, case_psum_base, case_out_base);
++    reads_before_widest = scratchpad.read_count;
++    writes_before_widest = scratchpad.write_count;
++    start_job();
++    wait_cycles(200);
++    if (scratchpad.read_count != reads_before_widest || scratchpad.write_count != writes_before_widest)
++      fail("partial-sum traffic from a job without operands");
++    core_reset_fall();
++    wait_cycles(int'(RESET_NS / period_ns));
++    core_reset_rise();
++    wait_status(STATUS_BITS, 32'h0, 2 * STATUS_LAG, $sformatf("core reset after the START with W = %0d", widest));
++
++    // one step wider the partial region of 16*G*B words exceeds the 2^16 word addresses
++    if (widest < 16384) begin
++      configure(widest + 8, 4, case_psum_base, case_out_base);
++      refused_start($sformatf("START with W = %0d, a partial region of %0d words", widest + 8,
++                              partial_words(widest + 8)));
++      if (op_link_up !== 1'b0) fail("op_link_up rose on a refused START");
++    end
++  endtask
++
 +  // jobs back to back with the counters read between them, a ring reset as
 +  // a job's end is published, and a core reset while the derivative unit is
 +  // at work, each followed by reads in the first ring cycle after it
++  // after one completed job a second START is accepted and rst_n falls
++  // delay_ns later for 60 ns. a train of reads follows the START in every
++  // ring cycle. a count is judged by the STATUS reads on either side of it.
++  task automatic status_across_reset(input int delay_ns, input bit with_counts);
++    localparam int READS = 21;
++    logic [63:0] packets [0:31];
++    logic [63:0] returned [0:31];
++    int returned_count;
++    longint take_before;
++    logic [8:0] address;
++    logic [31:0] value;
++    logic [31:0] last_job_cycles;
++    logic [31:0] last_stall_cycles;
++    logic [31:0] published;
++    bit before_in_reset;
++    bit after_in_reset;
++    bit reset_seen;
++    bit reset_left;
++    bit right;
++    int wrong_reads;
++    string what;
++    what = $sformatf("core reset %0d ns after the second START", delay_ns);
++    if (with_counts) what = {what, ", counts read between"};
++    if (jobs_done != 1) fail($sformatf("%s: %0d jobs done before, expected 1", what, jobs_done));
++    last_job_cycles = expected_cycles[1][31:0];
++    last_stall_cycles = expected_cycles[1][31:0] - expected_visits[1][31:0];
++
++    // W = 64 and F = 1, and no operands: the reset cuts the job
++    configure(64, 1, case_psum_base, case_out_base);
++    packets[0] = ring.make_packet(2'd1, 7'd0, CONTROL, 32'h1);
++    for (int n = 1; n <= READS; n++) begin
++      address = STATUS;
++      if (with_counts && n % 2 == 0) address = n % 4 == 2 ? JOB_CYCLES : STALL_CYCLES;
++      packets[n] = ring.make_packet(2'd2, 7'd0, address, 32'h5A5A_0F0F);
++    end
++    take_before = control_take_cycle;
++    fork
++      ring.send_train(packets, READS + 1, returned, returned_count);
++      begin
++        wait (control_take_cycle != take_before);
++        wait (cycle >= control_take_cycle + 4);
++        #(delay_ns + 0.3 * period_ns);
++        rst_n = 1'b0;
++        ports.link_allowed = 0;
++        #60.0;
++        rst_n = 1'b1;
++        jobs_done = 0;
++        for (int n = 0; n < 256; n++) expected_valid[n] = 0;
++      end
++    join
++    if (returned_count != READS + 1) return;
++    if (returned[0][60] !== 1'b1) fail($sformatf("%s: START refused by the node: %h", what, returned[0]));
++
++    // STATUS reads: before, in and after the reset
++    reset_seen = 0;
++    reset_left = 0;
++    wrong_reads = 0;
++    for (int n = 1; n <= READS; n++) begin
++      value = returned[n][31:0];
++      address = returned[n][52:44];
++      if (address == STATUS) begin
++        if (value[1] === 1'b1) begin
++          if (reset_left) fail($sformatf("%s: CORE_IN_RESET set again in read %0d", what, n));
++          reset_seen = 1;
++          right = value === 32'h0002 || value === 32'h0006;
++        end else if (!reset_seen) begin
++          right = value === 32'h0100 || value === 32'h0101;
++        end else begin
++          reset_left = 1;
++          right = value === 32'h0000 || value === 32'h0004;
++        end
++        if (!right) begin
++          wrong_reads++;
++          if (wrong_reads == 1)
++            fail($sformatf("%s: STATUS read %0d returns %h, expected %s", what, n, value,
++                           value[1] === 1'b1 ? "0002 or 0006 while CORE_IN_RESET is set"
++                           : reset_seen ? "0000 or 0004 after the reset" : "0100 or 0101 before the reset"));
++        end
++      end else begin
++        before_in_reset = returned[n-1][1] === 1'b1;
++        after_in_reset = returned[n+1][1] === 1'b1;
++        published = address == JOB_CYCLES ? last_job_cycles : last_stall_cycles;
++        if (before_in_reset && after_in_reset) right = value === 32'h0;
++        else if (before_in_reset) right = value === 32'h0;
++        else if (after_in_reset) right = value === 32'h0 || value === published;
++        else right = reset_seen ? value === 32'h0 : value === published;
++        if (!right) begin
++          wrong_reads++;
++          if (wrong_reads == 1)
++            fail($sformatf("%s: read %0d of 0x%03h returns %0d between STATUS %h and %h, expected %0d", what, n,
++                           address, value, returned[n-1][15:0], returned[n+1][15:0],
++                           before_in_reset || reset_seen ? 0 : published));
++        end
++      end
++    end
++    if (wrong_reads > 1) fail($sformatf("%s: %0d of %0d reads wrong", what, wrong_reads, READS));
++    if (!reset_seen) fail($sformatf("%s: no STATUS read showed CORE_IN_RESET", what));
++    else if (!reset_left) fail($sformatf("%s: CORE_IN_RESET still set at the last read", what));
++
++    // RING_ABANDONED when the reset cut the START crossing
++    write_register(STATUS, 32'h0);
++    wait_status(STATUS_BITS, 32'h0, STATUS_LAG, $sformatf("%s, STATUS written", what));
++  endtask
++
 +  task automatic test_counters();
 +    string names [0:2];
 +    bit found;
@@ -282,7 +473,7 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
 +    string wrong;
 +    realtime fall_time;
 +    names = '{"small", "single", "small"};
-+    watchdog_ns = 100000.0 + 60000.0 * period_ns;
++    watchdog_ns = 250000.0 + 60000.0 * period_ns;
 +    boot(1);
 +    open_case(names[0], found);
 +    if (!found) finish_run();
@@ -396,12 +587,39 @@ diff -ruN a/tb/ledger_mlpb_tb.sv b/tb/ledger_mlpb_tb.sv
 +    end
 +    finish_job(job_timeout());
 +    check_drained();
-+  endtask
 +
++    // STATUS alone, or STATUS between the counts, in every ring cycle across
++    // a core reset 1 to 12 ns after an accepted START
++    for (int delay = 1; delay <= 12; delay++) begin
++      for (int with_counts = 0; with_counts < 2; with_counts++) begin
++        if (jobs_done == 0) begin
++          configure_case();
++          load_job();
++          start_job();
++          finish_job(job_timeout());
++        end
++        status_across_reset(delay, with_counts);
++      end
++    end
++    configure_case();
++    load_job();
++    start_job();
++    finish_job(job_timeout());
++    check_drained();
+   endtask
+ 
    initial begin
++    int latency;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
++    if ($value$plusargs("latency=%d", latency)) begin
++      scratchpad.latency_minimum = latency;
++      scratchpad.latency_maximum = latency;
++    end
      for (int n = 0; n < 16; n++) case_config[n] = '0;
-@@ -812,6 +1093,7 @@
+     if (test_name == "workload") test_workload();
+     else if (test_name == "half_load") test_half_load();
+@@ -812,6 +1266,7 @@
      else if (test_name == "ring_reset") test_ring_reset();
      else if (test_name == "numeric") test_numeric();
      else if (test_name == "control") test_control();
@@ -613,7 +831,7 @@ diff -ruN a/tb/ledger_ring_core_tb.sv b/tb/ledger_ring_core_tb.sv
 diff -ruN a/tb/ledger_ring_master.sv b/tb/ledger_ring_master.sv
 --- a/tb/ledger_ring_master.sv
 +++ b/tb/ledger_ring_master.sv
-@@ -207,6 +207,47 @@
+@@ -207,6 +207,85 @@
      if (arrived) fail($sformatf("packet %h came back while the ring domain is in reset", sent));
    endtask
  
@@ -658,6 +876,90 @@ diff -ruN a/tb/ledger_ring_master.sv b/tb/ledger_ring_master.sv
 +    end
 +  endtask
 +
++  // packets back to back, one in every ring cycle, with the core spacing
++  // before the first. every one must come back, in order.
++  task automatic send_train(input logic [63:0] packets [0:31], input int count,
++                            output logic [63:0] returned [0:31], output int returned_count);
++    returned_count = 0;
++    for (int n = 0; n < 32; n++) returned[n] = '0;
++    @(negedge ring_clk);
++    if (crosses_to_core(packets[0][52:44]) && packets[0][63:62] == OP_WRITE) begin
++      while (ring_cycle < last_core_send + core_spacing) @(negedge ring_clk);
++      last_core_send = ring_cycle;
++    end
++    if (captured_count != 0) begin
++      fail($sformatf("%0d packets on ring_out that the master did not send, first %h",
++                     captured_count, captured[0]));
++      captured_count = 0;
++    end
++    for (int n = 0; n < count + RETURN_LIMIT; n++) begin
++      if (n > 0) @(negedge ring_clk);
++      if (n < count) begin
++        ring_in_valid = 1'b1;
++        ring_in_data = packets[n];
++        if (n == 0) node_time = $realtime + 5.0;
++      end else begin
++        ring_in_valid = 1'b0;
++        ring_in_data = '0;
++      end
++      @(posedge ring_clk);
++      while (captured_count != 0) begin
++        if (returned_count < 32) returned[returned_count] = captured[0];
++        returned_count++;
++        for (int k = 1; k < CAPTURE_DEPTH; k++) captured[k-1] = captured[k];
++        captured_count--;
++      end
++    end
++    if (returned_count != count) fail($sformatf("%0d packets back for %0d sent in a train", returned_count, count));
++    for (int n = 0; n < returned_count && n < count; n++) check_addressed(packets[n], returned[n]);
++  endtask
++
    task automatic read_table_file(input string name);
      $readmemh(name, table_words);
    endtask
+diff -ruN a/tb/ledger_scratchpad.sv b/tb/ledger_scratchpad.sv
+--- a/tb/ledger_scratchpad.sv
++++ b/tb/ledger_scratchpad.sv
+@@ -42,6 +42,7 @@
+   bit discard_writes = 0;
+   bit stall_writes = 0;
+   bit random_ready = 0;
++  bit stray_responses = 0;
+   int latency_minimum = 14;
+   int latency_maximum = 14;
+   int expected_left = 0;
+@@ -49,6 +50,9 @@
+   int write_count = 0;
+   int read_count = 0;
+   int discarded = 0;
++  int strays = 0;
++  int strays_before_request = 0;
++  bit stray_presented = 0;
+   longint cycle = 0;
+   longint last_write_cycle = 0;
+   realtime last_write_time = 0.0;
+@@ -226,6 +230,7 @@
+         if (!request_ready_history[1])
+           fail($sformatf("read request of 0x%04h without psr_req_ready two cycles earlier", psr_req_addr));
+         take_request(psr_req_addr);
++        if (stray_presented) strays_before_request++;
+       end
+ 
+       // response in request order
+@@ -242,6 +247,16 @@
+           pending_count--;
+         end
+       end
++
++      // junk on the response channel whenever no read is outstanding, which
++      // the block must discard, also in the cycle before its next request beat
++      stray_presented = 0;
++      if (stray_responses && response_allowed && pending_count == 0 && psr_rsp_valid == 1'b0) begin
++        psr_rsp_valid = 1'b1;
++        psr_rsp_data = {$urandom, $urandom, $urandom, $urandom};
++        stray_presented = 1;
++        strays++;
++      end
+       response_ready_history[1] = response_ready_history[0];
+       response_ready_history[0] = (psr_rsp_ready === 1'b1);
+ 

@@ -32,3 +32,9 @@ ring-core-test: eco-source
 # the function groups of release 1.0 and revision 1.1 side by side, about 15 minutes each
 functions:
 	$(MAKE) --no-print-directory -j2 function function-rev11
+
+# the workload at five and six lanes, with cases from the model, about 2 minutes on 4 threads
+.PHONY: lanes-test
+LANES_THREADS ?= 4
+lanes-test: eco-source
+	THREADS=$(LANES_THREADS) tests/lanes/run.sh $(ECO_SOURCE)
