@@ -116,4 +116,4 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_ODB) --out $(SIGNOFF_OUT)/early
 
 # the test command of the README
-ci: model-test xcheck ring-core-test functions ci-flow early
+ci: model-test xcheck ring-core-test lanes-test functions ci-flow early

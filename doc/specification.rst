@@ -169,7 +169,7 @@ LANES was set after the first full synthesis to the value whose cell count comes
 
 The partial-sum ports and the operand ingress are larger than planned because their FIFOs are built of flip-flops, 128 bits a word. Their depths follow from the port protocols: four words per stream cover the credit loop, and 16 prefetched words let a column group start while the scratchpad's response latency is up to about 30 cycles.
 
-At L = 5 and 6 one step of the partial-sum format takes two words (B = 2), and each FIFO entry holds a token's two words, so that the lanes take one start value and give one result a cycle as at B = 1. The prefetch FIFO then holds 16 entries (32 words) and the write FIFO 12 entries, and each write entry leaves as two beats on consecutive cycles. With 8 write entries the workload at six lanes took 24.94 cycles per pass per unit of W, and with 12 it takes 24.21.
+At L = 5 and 6 one step of the partial-sum format takes two words (B = 2), and each FIFO entry holds a token's two words, so that the lanes take one start value and give one result a cycle as at B = 1. The prefetch FIFO then holds 16 entries (32 words) and the write FIFO 12 entries, and each write entry leaves as two beats on consecutive cycles. With 12 write entries the workload takes 24.33 cycles per pass per unit of W at five lanes and 24.21 at six (make lanes-test), and with 8 it took 24.94 at six.
 
 Schedule
 --------

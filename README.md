@@ -65,7 +65,7 @@ Known weaknesses are listed in runs/function.rst: three mutants survive because 
 
 The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
 
-    make ci              # the test command: model tests, four-state check, ring core test, the function groups of both designs, flow through global placement, early sign-off
+    make ci              # the test command: model tests, four-state check, ring core test, workload at five and six lanes, the function groups of both designs, flow through global placement, early sign-off
     make place           # synthesis, floorplan, power grid, placement
     make finish          # clock trees, global and detailed routing, hold ECO, fill and GDS
     make views           # Liberty, LEF, SPEF, netlist and SDC for the level above, in build/views
@@ -77,6 +77,7 @@ The tools the project needs are Yosys (with read_slang), OpenROAD, Verilator, Ic
     make eco-source      # the patched RTL and testbench of revision 1.1, in build/eco/src
     make function-rev11  # the function groups of revision 1.1
     make ring-core-test  # saturation of the job counters, on ledger_ring_core alone
+    make lanes-test      # the workload of revision 1.1 at five and six lanes, with cases from the model
     make eco-place       # the ECO of revision 1.1 through placement and repair, in build/eco/flow
     make eco-views       # the ECO routed and finished, and its views in build/eco/views
 
