@@ -137,7 +137,7 @@ The patched RTL and testbench (eco/rtl.patch and eco/tb.patch applied by ``make 
    * - Group
      - Result
    * - bench
-     - 12 of 12 runs pass, 6.1 s of simulation together (1.13 times the release bench). The workload prints ``FIGURE cycles_per_width 24.15``.
+     - 12 of 12 runs pass (16 of 16 items), 5.6 s of simulation together on eb94725. The workload prints ``FIGURE cycles_per_width 24.15``.
    * - coverage
      - 98.1% of lines and 98.6% of branches
    * - mutants
@@ -175,4 +175,38 @@ The checks failed on these bad inputs, each a scratch copy that was not kept:
 
 A first version of the patch copied the running counts into the payload at each publish. The counters run failed on it (``while job 2 runs: job 1: JOB_CYCLES 0 STALL_CYCLES 0``), because a START accepted within one status transfer of a job's end cleared the counts before the publish that carried that job's JOBS_DONE. The patch now copies the counts at the job's end, as the specification describes.
 
-The default draw of 30 mutants holds none in the new logic. Two more draws were run as probes with ``--only mutants --seed 2`` and ``--seed 3``. They drew three mutants in or next to the new logic (the decode of JOB_CYCLES, and the sequencer's ``load``, which now also drives ``visit_issue``), and all three were caught. The same draws found survivors in released logic that the default draw does not hold: seed 2 caught 26 of 30 and 19 of 20 in control logic, and seed 3 25 of 30 (below the bar of 85%) and 17 of 20. Among them are ``u_ring.crossing_control`` stuck at 1 at the start of a crossing (ledger_ring.sv:169), the derivative's stage-10 gate enable stuck at 1, and the partial-sum response wait (ledger_psum.sv:98). They are listed here as weaknesses of the bench and have not been given better tests yet. The saturation logic is covered by the ring core test only, so a mutant there survives the top-level bench. The case where the two clock edges come closer than a synchronizer's setup time, LANES other than three and JOBS_DONE wrapping past 255 are not run.
+The default draw of 30 mutants holds none in the new logic. Two more draws were run as probes with ``--only mutants --seed 2`` and ``--seed 3``. They drew three mutants in or next to the new logic (the decode of JOB_CYCLES, and the sequencer's ``load``, which now also drives ``visit_issue``), and all three were caught. The same draws found survivors in released logic that the default draw does not hold: seed 2 caught 26 of 30 and 19 of 20 in control logic, and seed 3 25 of 30 (below the bar of 85%) and 17 of 20. Among them are ``u_ring.crossing_control`` stuck at 1 at the start of a crossing (ledger_ring.sv:169), the derivative's stage-10 gate enable stuck at 1, and the partial-sum response wait (ledger_psum.sv:98). They are listed here as weaknesses of the bench and have not been given better tests yet. The saturation logic is covered by the ring core test only, so a mutant there survives the top-level bench. The case where the two clock edges come closer than a synchronizer's setup time and JOBS_DONE wrapping past 255 are not run, and at five and six lanes only the workload runs (below).
+
+Port faults of revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four faults were found at the ports of revision 1.1, and release 1.0 carries the same logic. Each got a test first, which failed on the unmended patch, and then a mend in eco/rtl.patch. The figures after the mend are those of ``make function-rev11`` and ``make lanes-test`` on eb94725.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Fault
+     - Test
+     - Before the mend
+     - Mend
+   * - START accepted for widths whose 16·G·B partial words exceed 2^16, so partials wrap onto others (W = 12,296 at three lanes)
+     - control run: START at W = 12,288 accepted, at 12,296 refused with no traffic
+     - ``START with W = 12296, a partial region of 65584 words: STATUS 00000001, expected 00000010``
+     - ledger_ring_core.sv compares W with the largest legal width of its LANES (12,288, 16,384, 10,240, 12,288 at three to six lanes)
+   * - A response in the cycle before a read request beat taken as that request's data
+     - partial run: the scratchpad sends a junk response in every cycle without a read outstanding, 46 of them in the cycle before a beat
+     - 880 failures, first ``write to 0x3000 (record 0, pass 0): expected 000000003ffc9d1f... seen 00000000400ff8b8...``
+     - ledger_psum.sv counts a read as outstanding from the cycle after its beat, and its response gate also opens while psr_req_valid is high
+   * - STATUS showed BUSY and JOBS_DONE, and the counters the last counts, for one ring cycle beside CORE_IN_RESET
+     - counters run: a second START, rst_n low 1 to 12 ns later for 60 ns, a read in every ring cycle (24 cases)
+     - 16 failures, ``STATUS read 3 returns 00000102, expected 0002 or 0006``
+     - ledger_ring.sv masks the core bits of STATUS and both counts with the synchronized core reset
+   * - At five and six lanes (B = 2) the lanes stalled at the first and last visits of every column group
+     - make lanes-test: the workload at five and six lanes, responses 2 cycles after requests, at most 25.0
+     - 28.70 at five lanes and 27.82 at six
+     - each prefetch and write FIFO entry holds a token's two words (ledger_psum.sv, ledger_partial_feed.sv, ledger_result_pack.sv, ledger_psum_address.sv), 12 write entries at B = 2
+
+After the mends the bench passes 16 of 16 items, with 98.1% of lines, 98.6% of branches, 27 of 30 mutants and 20 of 20 in control logic (the three survivors of the release), and make lanes-test gives 24.33 at five lanes and 24.21 at six, bit-exact. With 8 write entries at B = 2 the six-lane workload took 24.94 and with 10 it took 24.36, in a scratch build that was not kept. At three lanes the mends add no flip-flop: the patch stage's plan finds 40 register and clock-gate inputs changed against the unmended patch (start_accept and start_refused, the five outstanding bits and the response gate's enable, and the 32 ring_out_data bits that the revision already changes), and the five- and six-lane logic proves equal at three lanes.
+
+What these tests leave open: the job at W = 12,288 is accepted but not run to its end, because its streams exceed the testbench models, so the wrap at the top of the address space is not exercised. The stray responses run only in the partial run, with the scratchpad always ready. A counter read in the first ring cycle of CORE_IN_RESET is judged only through the STATUS read of that cycle. make lanes-test runs its own Verilator build outside signoff, since the sign-off bench takes no parameter, with the C++ compiled without optimization, and the other runs, coverage and mutants at five and six lanes are not run there. A response presented in the same cycle as its request's beat is still taken, which the scratchpad's protocol does not allow.
