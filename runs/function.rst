@@ -209,4 +209,4 @@ Four faults were found at the ports of revision 1.1, and release 1.0 carries the
 
 After the mends the bench passes 16 of 16 items, with 98.1% of lines, 98.6% of branches, 27 of 30 mutants and 20 of 20 in control logic (the three survivors of the release), and make lanes-test gives 24.33 at five lanes and 24.21 at six, bit-exact. With 8 write entries at B = 2 the six-lane workload took 24.94 and with 10 it took 24.36, in a scratch build that was not kept. At three lanes the mends add no flip-flop: the patch stage's plan finds 40 register and clock-gate inputs changed against the unmended patch (start_accept and start_refused, the five outstanding bits and the response gate's enable, and the 32 ring_out_data bits that the revision already changes), and the five- and six-lane logic proves equal at three lanes.
 
-What these tests leave open: the job at W = 12,288 is accepted but not run to its end, because its streams exceed the testbench models, so the wrap at the top of the address space is not exercised. The stray responses run only in the partial run, with the scratchpad always ready. A counter read in the first ring cycle of CORE_IN_RESET is judged only through the STATUS read of that cycle. make lanes-test runs its own Verilator build outside signoff, since the sign-off bench takes no parameter, with the C++ compiled without optimization, and the other runs, coverage and mutants at five and six lanes are not run there. A response presented in the same cycle as its request's beat is still taken, which the scratchpad's protocol does not allow.
+What these tests leave open: the job at W = 12,288 is accepted but not run to its end, because its streams exceed the testbench models, so the wrap at the top of the address space is not exercised. The stray responses run only in the partial run, with the scratchpad always ready. A counter read in the first ring cycle of CORE_IN_RESET is judged only through the STATUS read of that cycle. make lanes-test runs its own Verilator build outside signoff, since the sign-off bench takes no parameter, with the C++ compiled without optimization, and the other runs, coverage and mutants at five and six lanes are not run there. A response presented in the same cycle as a request's beat is still taken as that request's response. The interface does not say whether a read is outstanding in its own beat cycle, and a scratchpad that follows the protocol answers later.
