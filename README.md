@@ -29,6 +29,8 @@ Commit 9f218fc is **release 1.0** (runs/release.rst), and its design is **signed
 | Coverage | 90% of lines and branches | 97.6% lines, 98.7% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, with 3 survivors that reach no output (run of a6a6df5) | runs/function.rst |
 
+Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/function.rst, Port faults of revision 1.1). It accepts START for widths above 12,288 at three lanes, whose partials then wrap in the 2^16-word address space and give wrong sums without a flag, so software must keep W at or below 12,288 (doc/interface.rst, Jobs). It takes a response that arrives in the cycle before a read request's beat as that request's data, which a scratchpad that follows the protocol sends only after a core reset, where the read wait clears it. For one ring cycle after CORE_IN_RESET rises, STATUS can still show BUSY and JOBS_DONE. At five and six lanes, which are not laid out, its lanes stall at the first and last visits of every column group (27.82 cycles per pass per unit of W at six lanes).
+
 ## Revision 1.1
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
