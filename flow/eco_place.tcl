@@ -372,7 +372,6 @@ foreach net [$block getNets] {
         lappend kept_nets [get_nets [$net getName]]
     }
 }
-set_dont_touch $clock_cells
 set_dont_touch $kept_nets
 puts "place: [llength $kept_nets] nets and [llength $clock_cells] new clock cells held from repair"
 
@@ -390,6 +389,11 @@ set before [llength [$block getInsts]]
 # margin as at global route: without it a new scan net ended at 327 ps against 320
 repair_design -slew_margin 20
 set_dont_touch $old_cells
+
+# the new clock cells are held only after repair_design, which may then buffer in front of
+# their enables: with a tap buffer at its release driver, the scan_en branch to the new gates
+# needs one, and a held gate stopped the stage (RSZ-3006). Their clock nets stay held.
+set_dont_touch $clock_cells
 if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap} message]} {
     puts "place: setup repair stopped: $message"
 }
