@@ -59,9 +59,12 @@ proc via_names {block} {
 }
 set same_vias [expr {[via_names $block] eq [via_names $release_block]}]
 
-# with ECO_ROUTE_ALL=1 every wire goes and the whole block is routed again, as in
-# flow/global_route.tcl and flow/route.tcl
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+# every wire goes and the whole block is routed again, as in flow/global_route.tcl and
+# flow/route.tcl. With ECO_ROUTE_KEEP=1 only the changed nets are routed and the others keep
+# their release wires, but on the revision's 1,967 changed nets the router stopped 23 minutes
+# in with DRT-1231 (no access point on an untouched flop's SE pin), so that method is left out
+# of the build
+set route_all [expr {!([info exists ::env(ECO_ROUTE_KEEP)] && $::env(ECO_ROUTE_KEEP))}]
 
 # nets to route: new nets, nets whose pins changed, and nets without a wire. A net that
 # kept its pins keeps the release's wire. extract_parasitics rewrites every wire of the
