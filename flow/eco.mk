@@ -19,7 +19,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco-patch eco-scan eco-clock eco-place eco-route eco-finish eco-flow eco-views eco-views-write
+.PHONY: eco-patch eco-scan eco-clock eco-place eco-route eco-finish eco-flow eco-views eco-views-write $(addprefix eco-view-,$(eco_view_sessions))
 
 eco-patch: eco-synth finish
 	$(call eco_stage,eco_patch,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_patch.tcl $(wildcard flow/eco_patch.py),$(openroad) flow/eco_patch.tcl)
@@ -45,12 +45,9 @@ eco-flow: eco-finish
 eco-views: eco-finish
 	$(MAKE) --no-print-directory eco-views-write FLOW_BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
 
-eco-views-write:
-	$(call view,slow,func)
-	$(call view,typical,func)
-	$(call view,fast,func)
-	$(call view,slow,shift)
-	$(call view,typical,shift)
-	$(call view,fast,shift)
-	$(call view,all,func)
-	$(call view,all,shift)
+# one target a session, so that make -j writes them side by side
+eco_view_sessions = func-slow func-typical func-fast shift-slow shift-typical shift-fast func-all shift-all
+eco-views-write: $(addprefix eco-view-,$(eco_view_sessions))
+
+eco-view-%:
+	$(call view,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)))

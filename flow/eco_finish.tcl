@@ -29,6 +29,22 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 }
 read_db $build/7_5_route.odb
 set ::clock_tree_built 1
+
+# the placement stage's holds are stored in the database, and a held cell refuses a swap (ODB-0368)
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr held
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr held
+    }
+}
+puts "eco_finish: $held holds of the placement stage cleared"
 read_sdc constraints/${top}_func.sdc
 
 # the wires come from the SPEF of the route stage, since a database written in a session
@@ -234,6 +250,22 @@ check_placement -verbose
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/6_final_power_grid_$net.rpt
 }
+
+# the ECO's clock stage names a net like the buffer that drives it, and insert_buffer gave some
+# tap nets a buffer's name, which a netlist cannot declare twice and a SPEF node reads as a pin;
+# such nets take a suffix here, after the last timing, since the route stage's SPEF names them
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL"} {
+            error "net ${name}_net exists already"
+        }
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco_finish: $renamed nets named like an instance renamed"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

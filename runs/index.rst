@@ -151,5 +151,23 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - -
      - -
      - -
+   * - :doc:`revision11`, mended revision 1.1 ECO placed and repaired, placement parasitics (estimate)
+     - a87359c
+     - ECO placement
+     - -37.5
+     - -121.4
+     - -0.8
+     - -
+     - -
+     - -
+   * - :doc:`revision11`, mended revision 1.1 routed again in full, sign-off FAIL (hold at FF, final netlist unreadable)
+     - 1e5fa8c
+     - ECO finish
+     - +31.6
+     - 0
+     - -11.3
+     - 0
+     - 0
+     - 10,440
 
-runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit e0ed4f8, which passed. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_e0ed4f8.txt its result lines (runs/excerpts/signoff_f5858c7.txt those of the run before the ECO). The release run of 9f218fc, from a clean clone, compared its figures with this file and passed; its result lines are in runs/excerpts/signoff_9f218fc.txt. The revision 1.1 row is timed with placement parasitics on the ECO's placed database, and its hold figure is func at FF (shift at FF reads -6.2 ps). The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).
+runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit e0ed4f8, which passed. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_e0ed4f8.txt its result lines (runs/excerpts/signoff_f5858c7.txt those of the run before the ECO). The release run of 9f218fc, from a clean clone, compared its figures with this file and passed; its result lines are in runs/excerpts/signoff_9f218fc.txt. The placed revision 1.1 rows are timed with placement parasitics on the ECO's placed database, and their hold figures are func at FF (shift at FF reads -6.2 and -6.3 ps). The routed row's figures are those of its sign-off run, and the release database timed under the same placement estimate reads -36.1 ps of setup and -14.9 ps of hold at FF (:doc:`revision11`). The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).

@@ -1,7 +1,7 @@
 Revision 1.1: the ECO of the job counters
 =========================================
 
-Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make views THREADS=8`` on commit 3037f0d in an empty build folder, and it came out byte-identical to the recorded one. The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. ``make eco-place THREADS=2`` on commit cf11915 ran the four stages through placement in 18 minutes, with the patched synthesis up to date (patch 8 min, scan under 1, clock 3, placement 6), and the figures below are those of that run. This record covers the stages through placement. The ECO has not been routed, and revision 1.1 is not signed off.
+Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make finish THREADS=8`` on commit 59f5825 in an empty build folder on a new machine, and it came out byte-identical to the recorded one again (1_synth.v ac706e06 as well). The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. The patch is that of the mended revision (eco/rtl.patch of 94907a2, which also mends four port faults, runs/function.rst). ``make eco-place THREADS=8`` on commit a87359c ran the four stages through placement in 14 minutes (patch 7, scan under 1, clock 2, placement 4), and the figures below are those of that run.
 
 Route method
 ------------
@@ -10,7 +10,13 @@ Two earlier attempts at an incremental detailed route of the released block rewo
 
 Other behaviour of OpenROAD 26Q2 seen in the trial: the guides stay in the database after detailed routing, and global_route on a routed database routes only the nets without a wire. detailed_route has no ECO mode and no option to limit its area. It reports 0 violations while it leaves nets without guides unrouted, so flow/eco_route.tcl counts unrouted nets itself.
 
-The trial on the block placed 12 BUFx2 on 5 ring-side nets in the east band with every other cell locked, kept the release's wires on 66,593 nets and routed 17. Pin access took 2 min 52 s and track assignment 12 s. The first pass of the router stood at 1,959 violations at 80% after 26 minutes, against 20,910 after the first pass of the full route of the same night, and memory followed the full route's profile to 26.6 GB. The kernel then stopped the process for lack of memory, since a sign-off run and other sessions were using the rest of the machine's 47 GB, so the trial did not finish. flow/eco_route.tcl therefore routes the changed nets alone, with every other net keeping its release wire (and copies a wire back from the release database if a kept net's wire differs), and ECO_ROUTE_ALL=1 removes every wire and routes the whole block. Neither has finished on this block, and each needs the machine to itself.
+The trial on the block placed 12 BUFx2 on 5 ring-side nets in the east band with every other cell locked, kept the release's wires on 66,593 nets and routed 17. Pin access took 2 min 52 s and track assignment 12 s. The first pass of the router stood at 1,959 violations at 80% after 26 minutes, against 20,910 after the first pass of the full route of the same night, and memory followed the full route's profile to 26.6 GB. The kernel then stopped the process for lack of memory, since a sign-off run and other sessions were using the rest of the machine's 47 GB, so the trial did not finish. flow/eco_route.tcl was then written to route the changed nets alone, with every other net keeping its release wire (and a wire copied back from the release database if a kept net's wire differs).
+
+That method ran on the mended revision on commit a87359c with the machine to itself (``make eco-route THREADS=8``). Global routing of the 1,967 changed nets saw none of the 66,102 kept wires (2.3% usage on M2 to M4), and the router's first pass reached 5,752 violations at 80% and stopped after 23 minutes at 26.6 GB::
+
+   [ERROR DRT-1231] Pin u_ingress.gen_stream\[1\].u_fifo.gen_entry\[1\].value\[102\]_reg/SE does not have access point
+
+The pin belongs to a release flop whose own net is not routed again. flow/eco_route.tcl now removes every wire and routes the whole block again from the ECO's placement, as flow/global_route.tcl and flow/route.tcl route the release, and the kept-wire method stays in the script behind ECO_ROUTE_KEEP=1, outside the build and CI, as run on commit a87359c. [frozen] keeps ports, pins, outline and placement, not wires, so a complete route is within it.
 
 Patch
 -----
@@ -19,11 +25,11 @@ flow/eco_patch.tcl (with flow/eco_patch.py) reads both synthesized netlists, rel
 
 .. code-block:: text
 
-   plan: 20274 points compared, 20225 proven, 32 register, gate, macro or port inputs changed, 0 registers reclocked
-   plan: 1136 cone cells, 5355 named nets reused, 17 named nets changed
-   cells added 1398 (258 flip-flops, 4 clock gates, 1136 logic), cells removed 144
+   plan: 20274 points compared, 20216 proven, 40 register, gate, macro or port inputs changed, 0 registers reclocked
+   plan: 1267 cone cells, 5354 named nets reused, 18 named nets changed
+   patch: cells added 1529 (258 flip-flops, 4 clock gates, 1267 logic), cells removed 212
 
-The 32 changed inputs are the D inputs of ``u_ring.ring_out_data[31:0]``, whose read multiplexer gains 0x107, 0x108 and REVISION. The 144 removed cells are 143 cells of the old read multiplexer and one repair buffer, and no hold buffer is among them. The four new clock gates are ICGx1_ASAP7_75t_L, since the release's tree holds every gate at LVT. Before the database is written, the script writes it as Verilog and proves it against the patched synthesized netlist, with scan_en held at 0:
+The 40 changed inputs are the D inputs of ``u_ring.ring_out_data[31:0]``, whose read multiplexer gains 0x107, 0x108 and REVISION and masks STATUS and both counts in a core reset, the D inputs of ``u_ring_core.start_accept`` and ``start_refused`` (the width limit), and the five bits of ``u_psum.outstanding`` and the enable of ``u_psum.u_response_gate`` (the stray response). The 212 removed cells are the cells of the replaced cones left without a load, and flow/frozen_except.py lists them in the [frozen] exceptions. The four new clock gates are ICGx1_ASAP7_75t_L, since the release's tree holds every gate at LVT. Before the database is written, the script writes it as Verilog and proves it against the patched synthesized netlist, with scan_en held at 0:
 
 .. code-block:: text
 
@@ -42,7 +48,7 @@ flow/eco_scan.tcl swaps the 258 new flip-flops to scan flip-flops of the same dr
    scan: 194 new clk flops join chain 14 after u_ring_core.table_write_data[16]_reg (95 of 859), 1.4 um from the ring node at (215.1, 15.0)
    scan: 64 new ring_clk flops join chain 15 after u_ring.out_base[0]_reg (215 of 215), 4.9 um from the ring node at (230.9, 17.3)
 
-Chain 14 now holds 1,053 flip-flops and chain 15 holds 279. The others keep 869 or their release length, so a shift of chain 14 takes 184 cycles more than that of the other clk chains. scripts/scan_flush.sh passed through all 16 chains of the netlist written from 7_2_scan.odb (SCAN PASS on 16 chains, 44 s in Icarus).
+Chain 14 now holds 1,053 flip-flops and chain 15 holds 279. The others keep 869 or their release length, so a shift of chain 14 takes 184 cycles more than that of the other clk chains. scripts/scan_flush.sh passed through all 16 chains of the netlist written from 7_2_scan.odb of the unmended patch (SCAN PASS on 16 chains, 44 s in Icarus), and the mended patch stitches the same flops in the same places.
 
 Clock
 -----
@@ -74,12 +80,12 @@ flow/eco_clock.tcl gives the new clock gates and flip-flops a subtree of their o
      - unchanged
      - unchanged
 
-The full table is build/eco/flow/reports/eco_clock_leaves.txt. The branch driver's slew reads 62.8 ps already in the release under this estimate, above the 60 ps limit on clock pins. The release's sign-off run gave 40.3 ps as the worst clock-pin slew with extracted parasitics, so this figure needs the ECO's own extraction. Existing register arrivals at SS moved by at most 1.48 ps on clk (mean 409.2 to 410.5 ps) and 1.88 ps on ring_clk (113.4 to 115.2 ps). The new clk gates arrive at 402.2 to 420.7 ps against 409.2 ps. The ring-side gate of the published copy arrives at 164.3 ps against 113.4 ps, 51 ps late, because the gate and its trunk are one stage deeper than the release's leaves even at the root buffer. On the 10 ns ring clock this costs hold margin on the paths into the copy only. 62 clock cells were added, 8 of them delay buffers.
+The full table is build/eco/flow/reports/eco_clock_leaves.txt. The branch driver's slew reads 62.8 ps already in the release under this estimate, above the 60 ps limit on clock pins. The release's sign-off run gave 40.3 ps as the worst clock-pin slew with extracted parasitics, so this figure needs the ECO's own extraction. Existing register arrivals at SS moved by at most 1.36 ps on clk (mean 409.2 to 410.5 ps) and 3.91 ps on ring_clk (113.4 to 117.2 ps). The new clk gates arrive at 393.3 to 417.6 ps against 409.2 ps. The ring-side gate of the published copy arrives at 170.4 ps against 113.4 ps, 57 ps late, because the gate and its trunk are one stage deeper than the release's leaves even at the root buffer. On the 10 ns ring clock this costs hold margin on the paths into the copy only. 69 clock cells were added, 7 of them delay buffers, and the worst new clock net reads 32.1 ps of slew at TT.
 
 Placement and repair
 --------------------
 
-flow/eco_place.tcl locks every placed cell, seeds the 1,136 new logic cells by connectivity and legalizes them with detailed_placement. Fill is removed before the legalizer runs and put back under its own name where no new cell landed. 21 BUFx2 isolate release nets where more than one new pin, or a register pin, taps them. repair_design works on new nets only, setup repair holds the release cells, and hold repair inserts buffers only, over SS, TT and FF with a 5 ps margin. A last pass may swap the threshold of a release cell, with the same outline, on a path through new logic that still fails, and it made no swap.
+flow/eco_place.tcl locks every placed cell, seeds the 1,267 new logic cells by connectivity and legalizes them with detailed_placement. Fill is removed before the legalizer runs and put back under its own name where no new cell landed. 42 BUFx2 isolate release nets where more than one new pin, or a register pin, taps them. Each stands at the release net's driver, so the release net gains a short stub and the wire to the new loads is a new net. Placed at its loads, as in the first placement, one of them left its release net at 464 ps of slew, which repair may not touch. repair_design works on new nets only, with a slew margin of 20% as at the release's global route, and it may buffer in front of the new clock gates' enables, which are held only after it. Setup repair holds the release cells, and hold repair inserts buffers only, over SS, TT and FF with a 5 ps margin. A last pass may swap the threshold of a release cell, with the same outline, on a path through new logic that still fails, and it made no swap.
 
 .. list-table::
    :header-rows: 1
@@ -88,63 +94,109 @@ flow/eco_place.tcl locks every placed cell, seeds the 1,136 new logic cells by c
    * - Figure
      - Value
    * - new logic cells placed
-     - 1,136
+     - 1,267
    * - buffers at release nets
-     - 21
+     - 42
    * - cells added by repair
-     - 9 (8 slew buffers on 3 nets, 1 hold buffer)
+     - 43
    * - release cells moved or changed in outline
      - 0
    * - fill cells removed
-     - 7,651 (names in reports/eco_place_frozen.txt)
+     - 8,399 (names in reports/eco_place_frozen.txt)
    * - SLVT share
-     - 15.22% of 68,198 cells (14.72% in release 1.0)
+     - 15.02% of 68,323 cells (14.72% in release 1.0)
    * - east band density (scripts/check_floorplan.tcl)
-     - 44.2% before, 56.2% after, against 65%
+     - 44.2% before, 56.9% after, against 65%
 
-Timing on 7_4_place.odb, with placement parasitics and propagated clocks, in ps:
+Timing on 7_4_place.odb, with placement parasitics and propagated clocks, in ps, beside the release's 6_final.odb timed the same way (same libraries, estimate and SDC, in a scratch session):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 18 18
+   :widths: 16 14 14 14 14 14 14
 
    * - Mode, corner
      - Setup
      - Hold
-     - Failing endpoints
      - Setup through new cells
      - Hold through new cells
+     - Release setup
+     - Release hold
    * - func SS
-     - -51.6
+     - -37.5
      - +17.8
-     - 39 setup (all corners)
-     - +165.2
-     - +26.1
+     - +55.0
+     - +23.3
+     - -36.1
+     - -5.6
    * - func TT
-     - +152.3
+     - +152.4
      - +10.5
-     -
-     - +368.9
-     - +14.4
+     - +303.9
+     - +14.3
+     - +138.1
+     - -9.0
    * - func FF
      - +198.5
      - -0.8
-     - 1 hold (all corners)
-     - +481.7
-     - +7.2
+     - +444.8
+     - +5.2
+     - +184.0
+     - -14.9
    * - shift FF
-     - +887.6
-     - -6.2
-     - 48 hold
-     - +887.6
-     - +7.2
+     - +879.3
+     - -6.3
+     - +879.3
+     - +5.2
+     - +908.5
+     - -16.6
 
-The shift figures come from the placement run before the last, which differed by the 8 slew buffers. The worst setup path at SS is rst_n into ``u_core_reset.u_sync.first_stage_reg`` under its maximum delay, and the hold misses at FF lie off the new logic too. The release database was not timed with the same estimate, so how much of each miss the release carries under placement parasitics is not measured. The release's figures with extracted parasitics are +23.7 ps setup at SS and +1.1 ps hold at FF. The worst clock-pin slew is 41.1 ps at TT, and 12.3 ps on a new register. Two slew misses remain: the new net at ``eco_tap10520/A`` reads 463.8 ps against 320 ps, and ``u_ingress.gen_stream[3].u_fifo.gen_entry[0].value[102]_reg/SI`` reads 327.2 ps.
+Every miss lies off the new logic, and the release database, which signs off with +23.7 ps of setup at SS and +1.1 ps of hold at FF on extracted parasitics, misses by as much or more under this estimate, so the misses are the estimate's. The worst setup path of the release under the estimate runs from ``u_deriv_feeder.preact_issued[1]_reg`` to ``u_ingress.stream_data[405]_reg``. The worst clock-pin slew is 41.1 ps at TT, and 12.4 ps on a new register. One slew miss remains under the estimate, ``u_ingress.gen_stream[3].u_fifo.gen_entry[0].value[102]_reg/SI`` at 327.2 ps, on the release's net net4564 from its input buffer, which the ECO does not change and which the release's sign-off run passed.
+
+Route and finish
+----------------
+
+``make eco-route THREADS=12`` on commit 1e5fa8c routed the whole ECO database in 66 minutes of detailed routing, peak 29.4 GB. Global routing ended without overflow (22.5% usage against 21.6% in the release) and the router went from 15,481 violations after its first pass to none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.1
+     - Release 1.0
+   * - nets routed
+     - 68,245
+     - 66,598
+   * - router and antenna violations
+     - 0 and 0
+     - 0 and 0
+   * - wire length
+     - 449,550 um
+     - 432,694 um
+   * - vias
+     - 713,872
+     - 686,938
+
+``make eco-finish THREADS=12`` then timed the routed block at SS, TT and FF with the route stage's SPEF and made threshold swaps only, which keep every outline and wire. The placement stage's dont_touch marks are stored in the database and stopped the first run at its first swap (``ODB-0368 Attempt to change master of dont_touch instance``), so the stage now clears them first. It swapped 320 cells, and hold at FF stayed short:
+
+.. code-block:: text
+
+   eco_finish: before, slow setup 31.6 ps, hold -16.3 ps
+   eco_finish: before, fast setup 189.2 ps, hold -21.1 ps
+   eco_finish: hold round 4, 84 failing paths, 0 cells swapped
+   eco_finish: after, slow setup 31.6 ps, hold 3.5 ps
+   eco_finish: after, typical setup 142.3 ps, hold 6.2 ps
+   eco_finish: after, fast setup 189.2 ps, hold -11.3 ps
+
+The worst hold path at FF is a scan path inside the ingress FIFOs, ``u_ingress.gen_stream[3].u_fifo.gen_entry[1].value[31]_reg`` to ``gen_stream[1]...value[27]_reg/SI``, whose capture clock arrives 92 ps after its launch clock and whose four release hold buffers no longer cover the skew once the block is routed again. Threshold swaps have no more room on these paths. Hold buffers need another route, which this run did not make.
+
+The route stage's SPEF also gives a reader 1,001 warnings of the kind ``STA-1652 ... pin eco_clock_leaf_10:57 not found``: flow/eco_clock.tcl names each new clock net like the buffer that drives it (eco_clock_leaf_N, eco_clock_trunk_N, eco_clock_feed_clk), and insert_buffer gave some eco_tap nets the name of a buffer, so a SPEF node of such a net is read as a pin of that instance and its parasitics are partly lost. About 90 new nets are affected, none of the release's. The figures of this stage, and of the views, take those nets lighter than they are.
 
 What is open
 ------------
 
-- The route of the ECO, its fill and GDS (flow/eco_route.tcl, flow/eco_finish.tcl), the views of revision 1.1 and the sign-off run of signoff/ledger_mlpb-rev11.toml have not been run. flow/eco_finish.tcl was tested on a copy of the release's routed database, where it made the release's 6 threshold swaps with the same figures and wrote a 6_final.odb byte-identical to the release's.
-- The slew miss on the new net at eco_tap10520/A, the 51 ps late ring-side copy and the slew of the clk branch driver.
-- The [frozen] except list of signoff/ledger_mlpb-rev11.toml names the 144 removed cells of reports/eco_patch_cells.txt and every fill cell (``FILLER_*``), taken from this build. The frozen check has not judged it.
-- Every figure above rests on placement parasitics, and those through an SRAM on the typical-only SRAM views, so they are estimates.
+- Hold at FF: -11.3 ps on 43 endpoints after the complete route, on scan paths inside the ingress FIFOs. A hold-buffer round on the routed database (insert_buffer at the capturing pins, the changed nets routed again) has not been written.
+- One port register 56.0 ps from the clk mean at SS (limit 50) and nine pins at 0.363 ns of slew at SS (limit 0.32), both on release logic that the complete route rewired.
+- The ECO's clock and tap nets named like instances: flow/eco_finish.tcl renames them after its timing, so its own figures still read the route stage's SPEF with those nets partly lost. flow/eco_clock.tcl and flow/eco_place.tcl should name the nets apart, which needs the ECO placed and routed again.
+- The ring-side copy's clock gate arrives 57 ps late, and chain 14 is 184 flops longer than the other clk chains.
+- The figures through an SRAM rest on the typical-only SRAM views and are estimates.
