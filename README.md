@@ -35,7 +35,7 @@ Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/fun
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
 
-**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). The sign-off run of signoff/ledger_mlpb-rev11.toml ended SIGNOFF FAIL, and its misses stand in signoff/pending: hold at FF, one port register's skew and nine pins' slew, and every group that reads the final netlist, which did not read because 104 new nets carried the names of instances. flow/eco_finish.tcl now renames those nets. The figures below are those of that run unless the row says otherwise.
+**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed (gatesim, equiv, rtl, structure, crossings, power, ir and faults pass as well and only report their stale pending rows), and its misses stand in signoff/pending: hold at FF, one port register's skew, nine pins' slew, the [frozen] exception FILLER_* that matches no change, and the power-ratio own check, whose workload bench does not pass on the final netlist (cause not yet read). The figures below are those of that run unless the row says otherwise.
 
 | Target | Specification | Revision 1.1 | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108),
 | Coverage | 90% of lines and branches | 98.1% lines, 98.6% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (default draw); a probe draw with seed 3 gave 25 of 30 | runs/function.rst |
 | Saturation of both counts | stop at 0xFFFFFFFF | tests/ring_core/run.sh passes and fails on both broken copies | runs/function.rst |
-| Logic of the patched database | equal to the patched synthesis | 14,407 of 14,407 points proven by the patch stage's own check; the equiv group did not read the final netlist | runs/revision11.rst |
+| Logic of the patched database | equal to the patched synthesis | 14,407 of 14,407 points proven by the patch stage's own check; equiv, rtl and gatesim groups pass | runs/revision11.rst |
 | Release cells moved | none | 0, with 212 removed (left without a load) | runs/revision11.rst |
 | Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | met: +31.6 ps at SS | runs/revision11.rst |
 | Hold | no violation at any corner | not met: -11.3 ps at FF, 43 endpoints, scan paths in the ingress FIFOs | runs/revision11.rst |
@@ -53,7 +53,7 @@ Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108),
 | Routing, DRC, LVS, grid, placement, macros | as release 1.0 | pass (routing, drc, lvs, grid, placement and macros groups) | runs/revision11.rst |
 | East band density | at most 65% | 56.9% (44.2% in release 1.0) | runs/revision11.rst |
 | SLVT share | at most 28% | 15.01% | runs/revision11.rst |
-| IR, power, views | as release 1.0 | not judged: the groups did not read the final netlist | runs/revision11.rst |
+| IR, power | as release 1.0 | ir and power groups pass; the power-ratio own check fails (bench on the final netlist) | signoff run on f8dcac6 |
 
 ## Status
 
