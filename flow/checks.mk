@@ -37,7 +37,7 @@ signoff-rev11: eco-source eco-views
 	signoff run $(SIGNOFF_CONFIG_REV11) -D flow=$(ECO_BUILD) -D release=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11 2>&1 | tee $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11.log || status=1; \
 	verdict=$$(grep '^SIGNOFF ' $(ECO_SIGNOFF_OUT)/ledger_mlpb-rev11.log | tail -1 | cut -d' ' -f2); \
 	case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
-	FLOW_BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) SCAN_BUILD=build/eco/scan POWER_BUILD=build/eco/power XCHECK_BUILD=build/eco/xcheck \
+	FLOW_BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) SCAN_BUILD=build/eco/scan POWER_BUILD=build/eco/power POWER_DESIGN=eco/design.json XCHECK_BUILD=build/eco/xcheck \
 	    BAD_BUILD=build/eco/bad OWN_KEY_PREFIX=rev11_ OWN_LOGS=$(ECO_SIGNOFF_OUT)/own scripts/own_checks.sh || status=1; \
 	echo "signoff command, revision 1.1: SIGNOFF $${verdict:-gave no verdict}"; \
 	exit $$status

@@ -23,7 +23,7 @@ if not names:
 
 path = "signoff/ledger_mlpb-rev11.toml"
 text = open(path).read()
-entries = ", ".join(f'"{name}"' for name in ["FILLER_*"] + sorted(set(names)))
+entries = ", ".join(f'"{name}"' for name in sorted(set(names)))
 text, count = re.subn(r"^except = \[.*\]$", f"except = [{entries}]", text, flags=re.M)
 if count != 1:
     sys.exit(f"no single except line in {path}")

@@ -2,7 +2,9 @@
 # usage: scripts/power_ratio.sh NETLIST PARASITICS
 # PARASITICS is the SPEF of the routed design, or the placed database that NETLIST was
 # written from, whose wires are then estimated from placement; POWER_CORNERS lists the
-# corners of the figures (TT FF by default), and the ratios are always taken at TT
+# corners of the figures (TT FF by default), and the ratios are always taken at TT;
+# POWER_DESIGN names the design file whose bench runs (design.json by default, eco/design.json
+# for revision 1.1, whose bench reads its INFO.REVISION)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +34,13 @@ mkdir -p "$build"
 
 # gate-level bench, built again only when a source changed
 scripts/scan/cell_models.sh "$netlist" "$build/cells.v" || fail "no cell models"
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${POWER_DESIGN:-design.json}
+[ -f "$design" ] || fail "no design file $design"
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+[ ${#bench[@]} -gt 0 ] || fail "$design names no bench files"
+for file in "${bench[@]}"; do
+    [ -f "$file" ] || fail "no bench file $file"
+done
 sources=("$build/cells.v" scripts/scan/clock_gate.sv tb/macros/*.sv "$netlist" "${bench[@]}" scripts/power/ledger_power_top.sv)
 sum=$(sha256sum "${sources[@]}" | sha256sum | cut -d' ' -f1)
 if [ "$sum" != "$(cat "$build/sim.stamp" 2>/dev/null)" ]; then

@@ -19,10 +19,10 @@ gds = "$flow/6_final.gds"
 start = "$release/6_final.odb"
 keep = ["ports", "pin_order", "pins", "outline", "placement"]
 # the 212 cells left without a load by the patch, written by flow/frozen_except.py from the removed
-# cells in reports/eco_patch_cells.txt and reports/eco_place_frozen.txt; fill goes before placement
-# and comes back after routing
-except = ["FILLER_*", "_91186_", "_91194_", "_91195_", "_91196_", "_91197_", "_91198_", "_91199_", "_91200_", "_91201_", "_91202_", "_91203_", "_91205_", "_91206_", "_91207_", "_91209_", "_91211_", "_91212_", "_91213_", "_91214_", "_91215_", "_91216_", "_91217_", "_91218_", "_91219_", "_91221_", "_91222_", "_91223_", "_94575_", "_94576_", "_94577_", "_94578_", "_94579_", "_94619_", "_95969_", "_95970_", "_95971_", "_95975_", "_95978_", "_95979_", "_95980_", "_95981_", "_95982_", "_95984_", "_95985_", "_95986_", "_95988_", "_95989_", "_95991_", "_95992_", "_95993_", "_95994_", "_95996_", "_95997_", "_95998_", "_95999_", "_96001_", "_96002_", "_96004_", "_96005_", "_96006_", "_96007_", "_96008_", "_96009_", "_96010_", "_96011_", "_96012_", "_96015_", "_96016_", "_96017_", "_96018_", "_96019_", "_96020_", "_96022_", "_96024_", "_96025_", "_96026_", "_96029_", "_96030_", "_96031_", "_96032_", "_96035_", "_96036_", "_96038_", "_96039_", "_96040_", "_96041_", "_96043_", "_96044_", "_96046_", "_96047_", "_96049_", "_96050_", "_96051_", "_96052_", "_96055_", "_96056_", "_96058_", "_96059_", "_96060_", "_96061_", "_96064_", "_96065_", "_96067_", "_96068_", "_96069_", "_96070_", "_96072_", "_96074_", "_96075_", "_96076_", "_96077_", "_96078_", "_96080_", "_96082_", "_96083_", "_96084_", "_96085_", "_96086_", "_96088_", "_96090_", "_96091_", "_96092_", "_96093_", "_96094_", "_96097_", "_96098_", "_96099_", "_96100_", "_96101_", "_96102_", "_96105_", "_96106_", "_96107_", "_96108_", "_96109_", "_96110_", "_96111_", "_96112_", "_96113_", "_96115_", "_96116_", "_96117_", "_96118_", "_96119_", "_96120_", "_96121_", "_96122_", "_96123_", "_96124_", "_96125_", "_96126_", "_96127_", "_96128_", "_96129_", "_96130_", "_96131_", "_96132_", "_96133_", "_96134_", "_96135_", "_96136_", "_96611_", "_96612_", "_96613_", "_96614_", "_96615_", "_96616_", "_96617_", "_96618_", "_96619_", "_96620_", "_96621_", "_96622_", "_96623_", "_96671_", "_96712_", "_96985_", "_96986_", "_96987_", "_96988_", "_96989_", "_96990_", "_96991_", "_96992_", "_96993_", "_96994_", "_96995_", "_96996_", "_96997_", "_96998_", "_96999_", "_97000_", "_97003_", "_97004_", "hold10204", "hold10503", "hold10504", "hold5727", "hold6590", "hold8249", "hold8250", "hold8256", "hold8257", "hold8258", "hold8961", "hold8962", "hold8963", "hold8964", "hold8965", "hold8979", "hold8980", "place2795"]
-reason = "fill is removed before the new cells are placed and inserted again after routing; the other cells are those left without a load once the patched cones drive ring_out_data, the START check and the outstanding count, removed by the patch stage"
+# cells in reports/eco_patch_cells.txt and reports/eco_place_frozen.txt; fill is not listed, since
+# it goes before placement and comes back after routing under the same names
+except = ["_91186_", "_91194_", "_91195_", "_91196_", "_91197_", "_91198_", "_91199_", "_91200_", "_91201_", "_91202_", "_91203_", "_91205_", "_91206_", "_91207_", "_91209_", "_91211_", "_91212_", "_91213_", "_91214_", "_91215_", "_91216_", "_91217_", "_91218_", "_91219_", "_91221_", "_91222_", "_91223_", "_94575_", "_94576_", "_94577_", "_94578_", "_94579_", "_94619_", "_95969_", "_95970_", "_95971_", "_95975_", "_95978_", "_95979_", "_95980_", "_95981_", "_95982_", "_95984_", "_95985_", "_95986_", "_95988_", "_95989_", "_95991_", "_95992_", "_95993_", "_95994_", "_95996_", "_95997_", "_95998_", "_95999_", "_96001_", "_96002_", "_96004_", "_96005_", "_96006_", "_96007_", "_96008_", "_96009_", "_96010_", "_96011_", "_96012_", "_96015_", "_96016_", "_96017_", "_96018_", "_96019_", "_96020_", "_96022_", "_96024_", "_96025_", "_96026_", "_96029_", "_96030_", "_96031_", "_96032_", "_96035_", "_96036_", "_96038_", "_96039_", "_96040_", "_96041_", "_96043_", "_96044_", "_96046_", "_96047_", "_96049_", "_96050_", "_96051_", "_96052_", "_96055_", "_96056_", "_96058_", "_96059_", "_96060_", "_96061_", "_96064_", "_96065_", "_96067_", "_96068_", "_96069_", "_96070_", "_96072_", "_96074_", "_96075_", "_96076_", "_96077_", "_96078_", "_96080_", "_96082_", "_96083_", "_96084_", "_96085_", "_96086_", "_96088_", "_96090_", "_96091_", "_96092_", "_96093_", "_96094_", "_96097_", "_96098_", "_96099_", "_96100_", "_96101_", "_96102_", "_96105_", "_96106_", "_96107_", "_96108_", "_96109_", "_96110_", "_96111_", "_96112_", "_96113_", "_96115_", "_96116_", "_96117_", "_96118_", "_96119_", "_96120_", "_96121_", "_96122_", "_96123_", "_96124_", "_96125_", "_96126_", "_96127_", "_96128_", "_96129_", "_96130_", "_96131_", "_96132_", "_96133_", "_96134_", "_96135_", "_96136_", "_96611_", "_96612_", "_96613_", "_96614_", "_96615_", "_96616_", "_96617_", "_96618_", "_96619_", "_96620_", "_96621_", "_96622_", "_96623_", "_96671_", "_96712_", "_96985_", "_96986_", "_96987_", "_96988_", "_96989_", "_96990_", "_96991_", "_96992_", "_96993_", "_96994_", "_96995_", "_96996_", "_96997_", "_96998_", "_96999_", "_97000_", "_97003_", "_97004_", "hold10204", "hold10503", "hold10504", "hold5727", "hold6590", "hold8249", "hold8250", "hold8256", "hold8257", "hold8258", "hold8961", "hold8962", "hold8963", "hold8964", "hold8965", "hold8979", "hold8980", "place2795"]
+reason = "the cells left without a load once the patched cones drive ring_out_data, the START check and the outstanding count, removed by the patch stage"
 
 [[mode]]
 name = "func"
