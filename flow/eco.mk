@@ -19,7 +19,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco-patch eco-scan eco-clock eco-place eco-route eco-finish eco-flow eco-views eco-views-write $(addprefix eco-view-,$(eco_view_sessions))
+.PHONY: eco-patch eco-scan eco-clock eco-place eco-route eco-repair eco-finish eco-flow eco-views eco-views-write $(addprefix eco-view-,$(eco_view_sessions))
 
 eco-patch: eco-synth finish
 	$(call eco_stage,eco_patch,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_patch.tcl $(wildcard flow/eco_patch.py),$(openroad) flow/eco_patch.tcl)
@@ -36,8 +36,13 @@ eco-place: eco-clock
 eco-route: eco-place
 	$(call eco_stage,eco_route,$(ECO_BUILD)/7_4_place.odb flow/eco_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,$(openroad) flow/eco_route.tcl)
 
-eco-finish: eco-route
-	$(call eco_stage,eco_finish,$(ECO_BUILD)/7_5_route.odb flow/eco_finish.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,PYTHON=$(PYTHON) $(openroad) flow/eco_finish.tcl)
+# a repair round on the routed database: late port registers, slew and hold, with the new
+# buffers routed while every other net keeps its wire
+eco-repair: eco-route
+	$(call eco_stage,eco_repair,$(ECO_BUILD)/7_5_route.odb flow/eco_rename.tcl flow/eco_repair.tcl flow/eco_repair_route.tcl flow/eco_repair_route.sh flow/eco_repair_blocked.py flow/corners.tcl constraints/ledger_mlpb_func.sdc,{ $(openroad) flow/eco_rename.tcl && $(openroad) flow/eco_repair.tcl && OPENROAD=$(OPENROAD) THREADS=$(THREADS) flow/eco_repair_route.sh; })
+
+eco-finish: eco-repair
+	$(call eco_stage,eco_finish,$(ECO_BUILD)/7_6_repair.odb $(ECO_BUILD)/7_6_repair.spef flow/eco_finish.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,PYTHON=$(PYTHON) $(openroad) flow/eco_finish.tcl)
 
 eco-flow: eco-finish
 

@@ -27,7 +27,7 @@ foreach {corner tag} {slow SS typical TT fast FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $build/7_5_route.odb
+read_db $build/7_6_repair.odb
 set ::clock_tree_built 1
 
 # the placement stage's holds are stored in the database, and a held cell refuses a swap (ODB-0368)
@@ -47,10 +47,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco_finish: $held holds of the placement stage cleared"
 read_sdc constraints/${top}_func.sdc
 
-# the wires come from the SPEF of the route stage, since a database written in a session
+# the wires come from the SPEF of the repair stage, since a database written in a session
 # that ran extract_parasitics has its wires rewritten
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/7_5_route.spef
+    read_spef -corner $corner $build/7_6_repair.spef
 }
 
 # the input budgets take their reference register when the SDC is read, so it is read
@@ -58,7 +58,7 @@ foreach corner {slow typical fast} {
 # SPEF is timed wrongly
 read_sdc constraints/${top}_func.sdc
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/7_5_route.spef
+    read_spef -corner $corner $build/7_6_repair.spef
 }
 
 # worst_slack misreads after replace_cell, so the worst path of each corner is asked for
@@ -251,21 +251,13 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/6_final_power_grid_$net.rpt
 }
 
-# the ECO's clock stage names a net like the buffer that drives it, and insert_buffer gave some
-# tap nets a buffer's name, which a netlist cannot declare twice and a SPEF node reads as a pin;
-# such nets take a suffix here, after the last timing, since the route stage's SPEF names them
-set renamed 0
+# flow/eco_rename.tcl gave the nets named like an instance a suffix before the repair round;
+# this stops on any such net that is left, since a netlist cannot declare the name twice
 foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL"} {
-            error "net ${name}_net exists already"
-        }
-        $net rename ${name}_net
-        incr renamed
+    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+        error "net [$net getName] is named like an instance"
     }
 }
-puts "eco_finish: $renamed nets named like an instance renamed"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -1,0 +1,153 @@
+source flow/settings.tcl
+source $platform_dir/liberty_suppressions.tcl
+set build $::env(ECO_BUILD)
+set reports $build/reports
+set top $::env(DESIGN_TOP)
+
+# routes the nets of the repair round (flow/eco_repair.tcl) and every other signal net, while
+# the clock nets keep their wires. Where the router finds a pin without an access point (DRT-1231), flow/eco_repair_route.sh
+# lists that pin in 7_6_route_extra.txt and runs this again, and the nets on the pin's cell
+# are routed as well
+set layer_adjustment 0.25
+set congestion_iterations 50
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+source flow/corners.tcl
+read_db $build/7_6_repair_place.odb
+set ::clock_tree_built 1
+read_sdc constraints/${top}_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set block [ord::get_db_block]
+
+set names {}
+set in [open $reports/7_6_repair_nets.txt]
+foreach name [split [string trim [read $in]] \n] {
+    dict set names $name repair
+}
+close $in
+# nets whose wires cross a new cell on the lower layers, from flow/eco_repair_blocked.py
+set in [open $reports/7_6_repair_blocked.txt]
+foreach name [split [string trim [read $in]] \n] {
+    if {$name ne "" && ![dict exists $names $name]} {
+        dict set names $name blocked
+    }
+}
+close $in
+set extra_pins 0
+if {[file exists $build/7_6_route_extra.txt]} {
+    set in [open $build/7_6_route_extra.txt]
+    foreach pin [split [string trim [read $in]] \n] {
+        if {$pin eq ""} continue
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            error "no cell for the pin $pin in 7_6_route_extra.txt"
+        }
+        incr extra_pins
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $names [$net getName]]} {
+                dict set names [$net getName] access
+            }
+        }
+    }
+    close $in
+}
+
+# every signal net is routed again and only the clock nets keep their wires, so that no clock
+# arrival moves. With ECO_REPAIR_ROUTE_KEEP=1 only the repair's nets and the nets over its new
+# cells are routed and every other net keeps its wire: on 473 such nets the router reached
+# 3,521 violations at 80% of its first pass, 25 minutes in, and with the guides of every net
+# kept it stopped in its third pass on a pin without access (DRT-1231), so that method is left
+# out of the build
+if {!([info exists ::env(ECO_REPAIR_ROUTE_KEEP)] && $::env(ECO_REPAIR_ROUTE_KEEP))} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $names [$net getName]]} continue
+        dict set names [$net getName] signal
+    }
+}
+
+set changed {}
+dict for {name why} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name in the repaired database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $net
+}
+puts "eco_repair_route: [llength $changed] nets to route, [llength [lsearch -all [dict values $names] blocked]]\
+    of them over a new cell and [llength [lsearch -all [dict values $names] access]] on the cells of $extra_pins pins\
+    without access"
+
+# global_route leaves every net that holds a wire as it is and routes the others
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/7_6_congestion.rpt -verbose
+foreach net $changed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![llength [$net getGuides]]} {
+        error "global_route gave [$net getName] no guides"
+    }
+}
+
+# the router routes every net that has guides, and the database holds the guides of the
+# complete route for every net: with those kept, the first trial of this stage reworked the
+# whole block for 53 minutes (3,120 violations after the first pass, 2,584 after the second)
+# and stopped on a pin without access of an untouched flop. Only the nets to route keep guides
+set cleared 0
+foreach net [$block getNets] {
+    if {[dict exists $names [$net getName]] || ![llength [$net getGuides]]} continue
+    $net clearGuides
+    incr cleared
+}
+puts "eco_repair_route: guides cleared on $cleared nets that keep their wires"
+
+set before {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    dict set before [$net getName] [expr {$wire eq "NULL" ? "" : [list [$wire count] [$wire length]]}]
+}
+
+detailed_route -output_drc $reports/7_6_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/7_6_route_antennas.rpt]
+
+set unrouted {}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $wire eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+    if {![dict exists $names [$net getName]] && $wire ne "NULL"
+            && [list [$wire count] [$wire length]] ne [dict get $before [$net getName]]} {
+        incr moved
+    }
+}
+
+set file [open $reports/7_6_route.txt w]
+puts $file [format "%-24s %10d" "nets routed" [llength $changed]]
+puts $file [format "%-24s %10d" "pins without access" $extra_pins]
+puts $file [format "%-24s %10d" "nets moved by router" $moved]
+puts $file [format "%-24s %10d" "nets unrouted" [llength $unrouted]]
+puts $file [format "%-24s %10d" "router violations" $violations]
+puts $file [format "%-24s %10d" "antenna violations" $antennas]
+close $file
+puts "eco_repair_route: [llength $changed] nets routed, $moved nets moved by the router,\
+    [llength $unrouted] unrouted, $violations violations, $antennas antenna nets"
+
+write_db $build/7_6_repair.odb
+if {$violations || $antennas || [llength $unrouted]} {
+    error "the repair's route left $violations violations, $antennas antenna nets and\
+        [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+}
+
+# parasitics for the finish stage, extracted only after the database is written, since
+# extraction rewrites the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/7_6_repair.spef
