@@ -1,7 +1,7 @@
 Revision 1.1: the ECO of the job counters
 =========================================
 
-Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make finish THREADS=8`` on commit 59f5825 in an empty build folder on a new machine, and it came out byte-identical to the recorded one again (1_synth.v ac706e06 as well). The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. The patch is that of the mended revision (eco/rtl.patch of 94907a2, which also mends four port faults, runs/function.rst). ``make eco-place THREADS=8`` on commit a87359c ran the four stages through placement in 14 minutes (patch 7, scan under 1, clock 2, placement 4), and the figures below are those of that run.
+Revision 1.1 is made as a functional ECO on the final database of release 1.0 (build/flow/6_final.odb, SHA-256 dc4a3ffd, the database that the release was signed off on). make rebuilt that database from the frozen scripts with ``make finish THREADS=8`` on commit 59f5825 in an empty build folder on a new machine, and it came out byte-identical to the recorded one again (1_synth.v ac706e06 as well). The ECO's stages are flow/eco_patch.tcl, flow/eco_scan.tcl, flow/eco_clock.tcl, flow/eco_place.tcl, flow/eco_route.tcl, the repair round (flow/eco_rename.tcl, flow/eco_repair.tcl and flow/eco_repair_route.sh) and flow/eco_finish.tcl, run by flow/eco.mk in build/eco/flow. The patch is that of the mended revision (eco/rtl.patch of 94907a2, which also mends four port faults, runs/function.rst). ``make eco-place THREADS=8`` on commit a87359c ran the four stages through placement in 14 minutes (patch 7, scan under 1, clock 2, placement 4), and the figures below are those of that run.
 
 Route method
 ------------
@@ -192,11 +192,64 @@ The worst hold path at FF is a scan path inside the ingress FIFOs, ``u_ingress.g
 
 The route stage's SPEF also gives a reader 1,001 warnings of the kind ``STA-1652 ... pin eco_clock_leaf_10:57 not found``: flow/eco_clock.tcl names each new clock net like the buffer that drives it (eco_clock_leaf_N, eco_clock_trunk_N, eco_clock_feed_clk), and insert_buffer gave some eco_tap nets the name of a buffer, so a SPEF node of such a net is read as a pin of that instance and its parasitics are partly lost. About 90 new nets are affected, none of the release's. The figures of this stage, and of the views, take those nets lighter than they are.
 
+Repair round
+------------
+
+The complete route left three kinds of miss on release logic: hold at FF, the clock of two port registers, and the slew of nine pins. Each traces back to the route. Timed with the views' SPEF in scratch sessions, the release database and the routed ECO show the same clock gates at the same arrival (``u_ingress.gen_stream[3].u_fifo.gen_entry[0].u_gate.u_cell/CLK`` at 116.1 and 117.3 ps at FF), while the leaves below them arrive later in the ECO: the capture clock of the worst hold path, ``gen_stream[1]...gen_entry[1].value[27]_reg/CLK``, at 287.3 ps against 256.9 ps at FF, and ``gen_stream[3]...gen_entry[0].value[102]_reg/CLK``, the first register of scan chain 9 behind scan_in[9], at 458.8 ps against 438.4 ps at SS. The slew miss is the net ``u_ingress.gen_stream[0].u_fifo.push_data[24]``, whose INVx1 (already SLVT) drives eight loads and 29.9 fF.
+
+The stage eco-repair, between eco-route and eco-finish, makes the round on the routed database in three scripts:
+
+- flow/eco_rename.tcl gives the 104 nets that the clock and placement stages named like an instance a suffix, writes the database, and extracts the SPEF again, so that the round and every later stage time those nets whole (before, a reader dropped their nodes with STA-1652). flow/eco_finish.tcl now stops on any such net instead of renaming it.
+- flow/eco_repair.tcl times SS, TT and FF with that SPEF. The registers on timed port paths (628, mean clk arrival at SS 374.9 ps, from the SDC's own helper) that sit more than 44 ps after the mean get the delay buffers between their clock gate and their leaf swapped to the next faster threshold, from the gate down. Loads above 296 ps of slew share a new BUFx4 at their middle. Hold is taken to 3 ps at every corner, first by threshold swaps on the failing paths (as flow/eco_finish.tcl, with 25 ps of setup kept on the cell's pins), then by a BUFx2 (RVT) in front of each endpoint that still misses while its setup keeps 60 ps. The new cells are legalized with every other cell locked, fill is taken out under them only, and no cell that stood may move.
+- flow/eco_repair_route.sh runs flow/eco_repair_route.tcl, which routes every signal net again while the 2,567 clock nets keep their wires and have their guides cleared, so that no clock arrival moves, and extracts the SPEF for eco-finish. Where the router stops on a pin without an access point (DRT-1231), the script lists the pin and routes the nets of its cell as well, up to six attempts.
+
+``make eco-repair THREADS=8`` with the scripts of commit c507232 ran the rename and the repair (1 and 8 minutes):
+
+.. code-block:: text
+
+   before, fast setup 189.0 ps, hold -21.1 ps
+   late port register u_ingress.gen_stream[3].u_fifo.gen_entry[0].value[102]_reg: 55.8 ps to 43.8 ps after the mean
+   clock swap clock_delay5070 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+   clock swap clock_delay4882 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+   slew: u_ingress.gen_stream[0].u_fifo.push_data[24], 8 loads over 296.0 ps take a buffer
+   slew: _40701_, 2 loads over 296.0 ps take a buffer
+   hold round 1: 123 endpoints under 3.0 ps, 123 buffers
+   hold round 2: 9 endpoints under 3.0 ps, 9 buffers
+   after, fast setup 189.0 ps, hold 3.0 ps (new nets without wires)
+   new cells 134 (2 slew, 132 hold), clock swaps 2, hold swaps 379, fill cells taken out 384, nets to route 259
+
+The 379 hold swaps move 238 scan flip-flops, 127 port input buffers and 14 other cells from LVT to RVT or from SLVT to LVT. The register u_core_reset.u_sync.first_stage_reg also reads 63.1 ps after the mean in this count; it is a reset synchronizer's first stage, with no delay buffer above it, and the sign-off command does not count it among the port registers.
+
+Two route methods were tried first and are outside the build. With the repair's 259 nets routed and every other net keeping its wire and its stored guides, the router reworked the whole block, stood at 3,120 violations after its first pass and 2,584 after its second (53 minutes at 8 threads), and then stopped with ``[ERROR DRT-1231] Pin u_psum.u_prefetch_fifo.gen_entry\[0\].value\[92\]_reg/D does not have access point``, a flop that the round did not touch. With the guides cleared on every kept net, and the 214 nets whose M1 or M2 wires cross a new cell routed as well (flow/eco_repair_blocked.py), track assignment covered those 473 nets only, but the first pass still reached 3,521 violations at 80% in 25 minutes. That method stays in flow/eco_repair_route.tcl behind ECO_REPAIR_ROUTE_KEEP=1.
+
+The route of that method, run by hand with the same scripts at 12 threads (``OPENROAD=openroad THREADS=12 flow/eco_repair_route.sh``), global-routed the 65,828 signal nets without overflow (20.4% usage) and went through its first passes more slowly than the complete route of eco-route, which also routed the clock nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Router violations after pass
+     - Signal nets, clock wires kept
+     - Complete route (eco-route)
+   * - 0
+     - 30,009 (25.5 min)
+     - 22,733 (17.5 min)
+   * - 1
+     - 4,952
+     - 2,844
+   * - 2
+     - 4,063
+     - 1,813
+   * - 3
+     - in progress
+     - 42
+
+ROUTE_STATE
+
 What is open
 ------------
 
-- Hold at FF: -11.3 ps on 43 endpoints after the complete route, on scan paths inside the ingress FIFOs. A hold-buffer round on the routed database (insert_buffer at the capturing pins, the changed nets routed again) has not been written.
-- One port register 56.0 ps from the clk mean at SS (limit 50) and nine pins at 0.363 ns of slew at SS (limit 0.32), both on release logic that the complete route rewired.
-- The ECO's clock and tap nets named like instances: flow/eco_finish.tcl renames them after its timing, so its own figures still read the route stage's SPEF with those nets partly lost. flow/eco_clock.tcl and flow/eco_place.tcl should name the nets apart, which needs the ECO placed and routed again.
+- The repair round's route (above). Until it ends clean, the finish stage, the views and the sign-off run of the repaired database have not run, and the misses of the run on f8dcac6 stand: hold -11.3 ps at FF on 43 endpoints, port registers 56.0 ps from the clk mean at SS (limit 50), nine pins at 0.363 ns of slew at SS (limit 0.32). The repair round's own timing, before the new wires, reads +3.0 ps of hold at FF, 43.8 ps for the late port registers, and no load over 296 ps.
+- If the kept clock wires hold the router up, the other way is to route the clock nets again as well (66 minutes in eco-route), after which the clock arrivals move again and the round's margins must be judged anew.
 - The ring-side copy's clock gate arrives 57 ps late, and chain 14 is 184 flops longer than the other clk chains.
 - The figures through an SRAM rest on the typical-only SRAM views and are estimates.
