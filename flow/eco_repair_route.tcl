@@ -4,10 +4,10 @@ set build $::env(ECO_BUILD)
 set reports $build/reports
 set top $::env(DESIGN_TOP)
 
-# routes the nets of the repair round (flow/eco_repair.tcl) and every other signal net, while
-# the clock nets keep their wires. Where the router finds a pin without an access point (DRT-1231), flow/eco_repair_route.sh
-# lists that pin in 7_6_route_extra.txt and runs this again, and the nets on the pin's cell
-# are routed as well
+# routes the nets of the repair round (flow/eco_repair.tcl) and, by default, every other net
+# of the block again (see below). Where the router finds a pin without an access point
+# (DRT-1231), flow/eco_repair_route.sh lists that pin in 7_6_route_extra.txt and runs this
+# again, and the nets on the pin's cell are routed as well
 set layer_adjustment 0.25
 set congestion_iterations 50
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -55,16 +55,23 @@ if {[file exists $build/7_6_route_extra.txt]} {
     close $in
 }
 
-# every signal net is routed again and only the clock nets keep their wires, so that no clock
-# arrival moves. With ECO_REPAIR_ROUTE_KEEP=1 only the repair's nets and the nets over its new
-# cells are routed and every other net keeps its wire: on 473 such nets the router reached
-# 3,521 violations at 80% of its first pass, 25 minutes in, and with the guides of every net
-# kept it stopped in its third pass on a pin without access (DRT-1231), so that method is left
-# out of the build
-if {!([info exists ::env(ECO_REPAIR_ROUTE_KEEP)] && $::env(ECO_REPAIR_ROUTE_KEEP))} {
+# every net, clock nets included, is routed again, as flow/eco_route.tcl routes the ECO, which
+# converged there in 66 minutes at 12 threads; the clock arrivals then move, and flow/eco_finish.tcl
+# and the sign-off run judge the round's margins again. Two other methods stay outside the build.
+# With ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 every signal net is routed and the clock nets keep their
+# wires (guides cleared), so that no clock arrival moves: on commit c507232 the router stood at
+# 30,009, 4,952, 4,063 and 2,485 violations after its first four passes and 2,456 at 70% of the
+# fifth, 1 h 52 min in, and was stopped. With ECO_REPAIR_ROUTE_KEEP=1 only the repair's nets and
+# the nets over its new cells are routed and every other net keeps its wire: on 473 such nets the
+# router reached 3,521 violations at 80% of its first pass, 25 minutes in, and with the guides of
+# every net kept it stopped in its third pass on a pin without access (DRT-1231)
+set keep_all [expr {[info exists ::env(ECO_REPAIR_ROUTE_KEEP)] && $::env(ECO_REPAIR_ROUTE_KEEP)}]
+set keep_clocks [expr {[info exists ::env(ECO_REPAIR_ROUTE_CLOCKS_KEEP)] && $::env(ECO_REPAIR_ROUTE_CLOCKS_KEEP)}]
+if {!$keep_all} {
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $names [$net getName]]} continue
-        dict set names [$net getName] signal
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $names [$net getName]]} continue
+        if {$keep_clocks && [$net getSigType] eq "CLOCK"} continue
+        dict set names [$net getName] [string tolower [$net getSigType]]
     }
 }
 

@@ -201,7 +201,7 @@ The stage eco-repair, between eco-route and eco-finish, makes the round on the r
 
 - flow/eco_rename.tcl gives the 104 nets that the clock and placement stages named like an instance a suffix, writes the database, and extracts the SPEF again, so that the round and every later stage time those nets whole (before, a reader dropped their nodes with STA-1652). flow/eco_finish.tcl now stops on any such net instead of renaming it.
 - flow/eco_repair.tcl times SS, TT and FF with that SPEF. The registers on timed port paths (628, mean clk arrival at SS 374.9 ps, from the SDC's own helper) that sit more than 44 ps after the mean get the delay buffers between their clock gate and their leaf swapped to the next faster threshold, from the gate down. Loads above 296 ps of slew share a new BUFx4 at their middle. Hold is taken to 3 ps at every corner, first by threshold swaps on the failing paths (as flow/eco_finish.tcl, with 25 ps of setup kept on the cell's pins), then by a BUFx2 (RVT) in front of each endpoint that still misses while its setup keeps 60 ps. The new cells are legalized with every other cell locked, fill is taken out under them only, and no cell that stood may move.
-- flow/eco_repair_route.sh runs flow/eco_repair_route.tcl, which routes every signal net again while the 2,567 clock nets keep their wires and have their guides cleared, so that no clock arrival moves, and extracts the SPEF for eco-finish. Where the router stops on a pin without an access point (DRT-1231), the script lists the pin and routes the nets of its cell as well, up to six attempts.
+- flow/eco_repair_route.sh runs flow/eco_repair_route.tcl, which routes the round's changes and extracts the SPEF for eco-finish. Where the router stops on a pin without an access point (DRT-1231), the script lists the pin and routes the nets of its cell as well, up to six attempts. By default it routes every net again, clock nets included, as eco-route does; that default has not been run on the round (below).
 
 ``make eco-repair THREADS=8`` with the scripts of commit c507232 ran the rename and the repair (1 and 8 minutes):
 
@@ -222,7 +222,7 @@ The 379 hold swaps move 238 scan flip-flops, 127 port input buffers and 14 other
 
 Two route methods were tried first and are outside the build. With the repair's 259 nets routed and every other net keeping its wire and its stored guides, the router reworked the whole block, stood at 3,120 violations after its first pass and 2,584 after its second (53 minutes at 8 threads), and then stopped with ``[ERROR DRT-1231] Pin u_psum.u_prefetch_fifo.gen_entry\[0\].value\[92\]_reg/D does not have access point``, a flop that the round did not touch. With the guides cleared on every kept net, and the 214 nets whose M1 or M2 wires cross a new cell routed as well (flow/eco_repair_blocked.py), track assignment covered those 473 nets only, but the first pass still reached 3,521 violations at 80% in 25 minutes. That method stays in flow/eco_repair_route.tcl behind ECO_REPAIR_ROUTE_KEEP=1.
 
-The route of that method, run by hand with the same scripts at 12 threads (``OPENROAD=openroad THREADS=12 flow/eco_repair_route.sh``), global-routed the 65,828 signal nets without overflow (20.4% usage) and went through its first passes more slowly than the complete route of eco-route, which also routed the clock nets:
+The third method routes every signal net again while the 2,567 clock nets keep their wires and have their guides cleared, so that no clock arrival moves (now ECO_REPAIR_ROUTE_CLOCKS_KEEP=1). Run by hand with the scripts of commit c507232 at 12 threads (``OPENROAD=openroad THREADS=12 flow/eco_repair_route.sh``), it global-routed the 65,828 signal nets without overflow (20.4% usage) and went through its first passes more slowly than the complete route of eco-route, which also routed the clock nets:
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +241,18 @@ The route of that method, run by hand with the same scripts at 12 threads (``OPE
      - 4,063
      - 1,813
    * - 3
-     - in progress
+     - 2,485
      - 42
+   * - 4
+     - 2,456 at 70%, stopped
+     - 0 after later passes
 
-ROUTE_STATE
+The passes took 25.5, 34.2, 24.1 and 12.9 minutes, peak 29.1 GB. With the count flat from the third pass on, the run was stopped at 70% of the fifth pass, 1 h 52 min in, and no database of it was kept. The router's marker file is written only at the end or every tenth pass, so the kind and place of the violations were not read. The complete route converged from a fresh start in which the clock nets were routed along with the rest, which points at the kept clock wires; that is an inference, not a reading. So three methods of routing the round have failed, and the round's database is not routed. flow/eco_repair_route.tcl now routes every net by default, the method that converged in eco-route, and keeps the other two behind ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 and ECO_REPAIR_ROUTE_KEEP=1, outside the build.
 
 What is open
 ------------
 
-- The repair round's route (above). Until it ends clean, the finish stage, the views and the sign-off run of the repaired database have not run, and the misses of the run on f8dcac6 stand: hold -11.3 ps at FF on 43 endpoints, port registers 56.0 ps from the clk mean at SS (limit 50), nine pins at 0.363 ns of slew at SS (limit 0.32). The repair round's own timing, before the new wires, reads +3.0 ps of hold at FF, 43.8 ps for the late port registers, and no load over 296 ps.
-- If the kept clock wires hold the router up, the other way is to route the clock nets again as well (66 minutes in eco-route), after which the clock arrivals move again and the round's margins must be judged anew.
+- The repair round's route (above): three methods failed. Until a route ends clean, the finish stage, the views and the sign-off run of the repaired database have not run, and the misses of the run on f8dcac6 stand: hold -11.3 ps at FF on 43 endpoints, port registers 56.0 ps from the clk mean at SS (limit 50), nine pins at 0.363 ns of slew at SS (limit 0.32). The repair round's own timing, before the new wires, reads +3.0 ps of hold at FF, 43.8 ps for the late port registers, and no load over 296 ps.
+- The stage's default, the complete route of eco-route with the clock nets included (66 minutes at 12 threads there), has not been run on the round. After it the clock arrivals move again, so the round must be timed again on its result, and a second round, if one is needed, can then use threshold swaps only, which need no route. Reading the router's markers (detailed_route -droute_end_iter 1 on the kept-clock method) would show whether the kept clock wires are the cause.
 - The ring-side copy's clock gate arrives 57 ps late, and chain 14 is 184 flops longer than the other clk chains.
 - The figures through an SRAM rest on the typical-only SRAM views and are estimates.

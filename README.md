@@ -35,7 +35,7 @@ Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/fun
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
 
-**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed, and the figures below are those of that run unless the row says otherwise. Since then the [frozen] exception FILLER_*, which matched no change, is gone (`signoff run --only frozen` on that database then passed every item), and the power-ratio own check runs the patched bench, which passes on that netlist (idle 12.7% and half load 59.5% of full load, estimates). Hold at FF, the clock of two port registers and the slew of nine pins stay open: the repair round of make eco-repair (flow/eco_repair.tcl) takes them within their limits in its own timing before the new wires, but the route of its changes had not ended clean when this README was written, so no finish, views or sign-off run of the repaired database exists (runs/revision11.rst, Repair round).
+**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed, and the figures below are those of that run unless the row says otherwise. Since then the [frozen] exception FILLER_*, which matched no change, is gone (`signoff run --only frozen` on that database then passed every item), and the power-ratio own check runs the patched bench, which passes on that netlist (idle 12.7% and half load 59.5% of full load, estimates). Hold at FF, the clock of two port registers and the slew of nine pins stay open: the repair round of make eco-repair (flow/eco_repair.tcl) takes them within their limits in its own timing before the new wires, but three methods of routing its changes did not converge (the last, every signal net routed again with the clock wires kept, stood at 2,456 violations in its fifth pass), so no finish, views or sign-off run of the repaired database exists. The stage now routes every net again by default, the method that converged in eco-route, which has not been run on the round and moves the clock arrivals again (runs/revision11.rst, Repair round).
 
 | Target | Specification | Revision 1.1 | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ RTL freeze is declared at commit 7ffc462. From there the outline in doc/specific
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
 
-Open: revision 1.1 (above), which is routed but not signed off, whose repair round is written but not yet routed clean, and the read-back of the views that `make views` now writes with the new models (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
+Open: revision 1.1 (above), which is routed but not signed off, whose repair round is written but not routed clean, and the read-back of the views that `make views` now writes with the new models (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
 
 Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models that release 1.0 was handed off with (runs/release.rst) are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out. flow/views.tcl now shifts each arc of a written model to the block's flat timing with the derates (flow/model_margins.tcl) and writes an early model beside each late one, and in a read-back of the release database the new models came within 0.002 ps of the sign-off run in every port group, both modes, at SS, TT and FF (runs/handoff.rst). That read-back ran from views written in a scratch folder and without its two sections that need the sign-off run's report.json, and `make views THREADS=2` on commit 94907a2 then wrote all eight sessions with the new script from the rebuilt release database, each within the stage's 0.05 ps bound, but the read-back has not been run on those views. The read-back now compares shift ring_inputs setup with the flat figure of the worst ring input, since the sign-off listing gives that endpoint the path from ring_rst_n. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
 
