@@ -247,7 +247,7 @@ The third method routes every signal net again while the 2,567 clock nets keep t
      - 2,456 at 70%, stopped
      - 0 after later passes
 
-The passes took 25.5, 34.2, 24.1 and 12.9 minutes, peak 29.1 GB. With the count flat from the third pass on, the run was stopped at 70% of the fifth pass, 1 h 52 min in, and no database of it was kept. The router's marker file is written only at the end or every tenth pass, so the kind and place of the violations were not read. The complete route converged from a fresh start in which the clock nets were routed along with the rest, which points at the kept clock wires; that is an inference, not a reading. So three methods of routing the round have failed, and the round's database is not routed. flow/eco_repair_route.tcl now routes every net by default, the method that converged in eco-route, and keeps the other two behind ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 and ECO_REPAIR_ROUTE_KEEP=1, outside the build.
+The passes took 25.5, 34.2, 24.1 and 12.9 minutes, peak 29.1 GB. With the count flat from the third pass on, the run was stopped at 70% of the fifth pass, 1 h 52 min in, and no database of it was kept. With this stage's settings the router writes its marker file only at the end or every tenth pass, so the kind and place of the violations were not read. The complete route converged from a fresh start in which the clock nets were routed along with the rest, which points at the kept clock wires; that is an inference, not a reading. So three methods of routing the round have failed, and the round's database is not routed. flow/eco_repair_route.tcl now routes every net by default, the method that converged in eco-route, and keeps the other two behind ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 and ECO_REPAIR_ROUTE_KEEP=1, outside the build.
 
 What is open
 ------------
