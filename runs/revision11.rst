@@ -253,6 +253,6 @@ What is open
 ------------
 
 - The repair round's route (above): three methods failed. Until a route ends clean, the finish stage, the views and the sign-off run of the repaired database have not run, and the misses of the run on f8dcac6 stand: hold -11.3 ps at FF on 43 endpoints, port registers 56.0 ps from the clk mean at SS (limit 50), nine pins at 0.363 ns of slew at SS (limit 0.32). The repair round's own timing, before the new wires, reads +3.0 ps of hold at FF, 43.8 ps for the late port registers, and no load over 296 ps.
-- The stage's default, the complete route of eco-route with the clock nets included (66 minutes at 12 threads there), has not been run on the round. After it the clock arrivals move again, so the round must be timed again on its result, and a second round, if one is needed, can then use threshold swaps only, which need no route. Reading the router's markers (detailed_route -droute_end_iter 1 on the kept-clock method) would show whether the kept clock wires are the cause.
+- The stage's default, the complete route of eco-route with the clock nets included (66 minutes at 12 threads there), was started on the round with ``make eco-repair THREADS=12`` on commit b10b768 (the rename and repair gave the same figures as above) and had not ended at the close of this record: its router stood at 22,545 violations after the first pass and 2,897 after the second, against 22,733 and 2,844 in eco-route, and at 2,213 at 60% of the third. After it the clock arrivals move again, so the round must be timed again on its result, and a second round, if one is needed, can then use threshold swaps only, which need no route. Reading the router's markers (detailed_route -droute_end_iter 1 on the kept-clock method) would show whether the kept clock wires are the cause.
 - The ring-side copy's clock gate arrives 57 ps late, and chain 14 is 184 flops longer than the other clk chains.
 - The figures through an SRAM rest on the typical-only SRAM views and are estimates.

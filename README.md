@@ -35,7 +35,7 @@ Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/fun
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
 
-**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed, and the figures below are those of that run unless the row says otherwise. Since then the [frozen] exception FILLER_*, which matched no change, is gone (`signoff run --only frozen` on that database then passed every item), and the power-ratio own check runs the patched bench, which passes on that netlist (idle 12.7% and half load 59.5% of full load, estimates). Hold at FF, the clock of two port registers and the slew of nine pins stay open: the repair round of make eco-repair (flow/eco_repair.tcl) takes them within their limits in its own timing before the new wires, but three methods of routing its changes did not converge (the last, every signal net routed again with the clock wires kept, stood at 2,456 violations in its fifth pass), so no finish, views or sign-off run of the repaired database exists. The stage now routes every net again by default, the method that converged in eco-route, which has not been run on the round and moves the clock arrivals again (runs/revision11.rst, Repair round).
+**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed, and the figures below are those of that run unless the row says otherwise. Since then the [frozen] exception FILLER_*, which matched no change, is gone (`signoff run --only frozen` on that database then passed every item), and the power-ratio own check runs the patched bench, which passes on that netlist (idle 12.7% and half load 59.5% of full load, estimates). Hold at FF, the clock of two port registers and the slew of nine pins stay open: the repair round of make eco-repair (flow/eco_repair.tcl) takes them within their limits in its own timing before the new wires, but three methods of routing its changes did not converge (the last, every signal net routed again with the clock wires kept, stood at 2,456 violations in its fifth pass), so no finish, views or sign-off run of the repaired database exists. The stage now routes every net again by default, the method that converged in eco-route, which moves the clock arrivals again; its run on the round had reached its third pass, tracking eco-route's violation counts, when this README was written (runs/revision11.rst, Repair round).
 
 | Target | Specification | Revision 1.1 | Run |
 |---|---|---|---|
