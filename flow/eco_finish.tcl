@@ -189,24 +189,45 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 }
 
 # hold: one cell of each failing path, from the launching register towards the end and the
-# capturing register last, takes the next slower threshold while its pins keep setup_guard
+# capturing register last, takes the next slower threshold while its pins keep setup_guard.
+# A swap stays only if the endpoint's hold slack rises: a capturing register at a slower
+# threshold needs more hold time (SDFHx1 at FF, 7.2 ps at LVT and 9.8 ps at RVT), and on
+# commit b10b768 such swaps took the worst hold at FF from -25.5 to -27.8 ps
+proc endpoint_hold {pin} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -to $pin] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set reverted 0
+set tried {}
 for {set round 0} {$round < $swap_rounds} {incr round} {
     set paths {}
     foreach corner {fast typical slow} {
         foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
                 -endpoint_path_count 1 -slack_max $hold_margin] {
-            lappend paths [path_cells $path]
+            lappend paths [list [path_cells $path] [get_property $path endpoint]]
         }
     }
     set count 0
-    foreach cells $paths {
+    foreach entry $paths {
+        lassign $entry cells endpoint
+        set before [endpoint_hold $endpoint]
         foreach name $cells {
-            if {[dict exists $swapped $name]} continue
+            if {[dict exists $swapped $name] || [dict exists $tried $name]} continue
             set inst [get_cells $name]
             set cell [other_master $inst $slower]
             if {$cell eq "" || [pin_room $inst max] < $setup_guard} continue
-            dict set swapped $name [get_property $inst ref_name]
+            set master [get_property $inst ref_name]
             replace_cell $inst $cell
+            if {[endpoint_hold $endpoint] <= $before} {
+                replace_cell $inst [get_lib_cells *_SS_*/$master]
+                dict set tried $name 1
+                incr reverted
+                continue
+            }
+            dict set swapped $name $master
             incr count
             break
         }
@@ -214,6 +235,7 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
     puts "eco_finish: hold round [expr {$round + 1}], [llength $paths] failing paths, $count cells swapped"
     if {!$count} break
 }
+puts "eco_finish: hold, $reverted swaps taken back that did not raise their endpoint's slack"
 
 set setup_worst 1e9
 set hold_worst 1e9

@@ -55,18 +55,31 @@ if {[file exists $build/7_6_route_extra.txt]} {
     close $in
 }
 
-# every net, clock nets included, is routed again, as flow/eco_route.tcl routes the ECO, which
-# converged there in 66 minutes at 12 threads; the clock arrivals then move, and flow/eco_finish.tcl
-# and the sign-off run judge the round's margins again. Two other methods stay outside the build.
-# With ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 every signal net is routed and the clock nets keep their
-# wires (guides cleared), so that no clock arrival moves: on commit c507232 the router stood at
-# 30,009, 4,952, 4,063 and 2,485 violations after its first four passes and 2,456 at 70% of the
-# fifth, 1 h 52 min in, and was stopped. With ECO_REPAIR_ROUTE_KEEP=1 only the repair's nets and
-# the nets over its new cells are routed and every other net keeps its wire: on 473 such nets the
-# router reached 3,521 violations at 80% of its first pass, 25 minutes in, and with the guides of
-# every net kept it stopped in its third pass on a pin without access (DRT-1231)
-set keep_all [expr {[info exists ::env(ECO_REPAIR_ROUTE_KEEP)] && $::env(ECO_REPAIR_ROUTE_KEEP)}]
-set keep_clocks [expr {[info exists ::env(ECO_REPAIR_ROUTE_CLOCKS_KEEP)] && $::env(ECO_REPAIR_ROUTE_CLOCKS_KEEP)}]
+# By default every net is routed again by the detailed router, clock nets included, but along
+# the guides that eco-route's global route stored in the database: only the repair's own nets,
+# the nets on the cells of pins without access, and any net without a guide lose their guides
+# and are global-routed anew, and then every wire is destroyed and the guides kept, so that
+# the clock wires take the layers that the repair round was timed with. A new global route of
+# the whole block moves them: the complete route (ECO_REPAIR_ROUTE_FRESH=1, as
+# flow/eco_route.tcl) converged on commit b10b768 in 75 minutes at 12 threads, but the leaf net
+# clknet_3_3__leaf_clk came out with 136 of its 140 um on M4 and M5, where eco-route had put
+# 71 of 139 um on M6 and M7, its far loads 14 ps later at FF, and hold at FF fell to -25.5 ps
+# before eco-finish.
+# Two other methods stay outside the build. With ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 every signal net
+# is routed and the clock nets keep their wires (guides cleared), so that no clock arrival
+# moves: on commit c507232 the router stood at 30,009, 4,952, 4,063 and 2,485 violations after
+# its first four passes and 2,456 at 70% of the fifth, 1 h 52 min in, and was stopped. With
+# ECO_REPAIR_ROUTE_KEEP=1 only the repair's nets and the nets over its new cells are routed and
+# every other net keeps its wire: on 473 such nets the router reached 3,521 violations at 80% of
+# its first pass, 25 minutes in, and with the guides of every net kept it stopped in its third
+# pass on a pin without access (DRT-1231)
+proc env_flag {name} {
+    return [expr {[info exists ::env($name)] && $::env($name)}]
+}
+set keep_all [env_flag ECO_REPAIR_ROUTE_KEEP]
+set keep_clocks [env_flag ECO_REPAIR_ROUTE_CLOCKS_KEEP]
+set fresh [env_flag ECO_REPAIR_ROUTE_FRESH]
+set keep_guides [expr {!$keep_all && !$keep_clocks && !$fresh}]
 if {!$keep_all} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $names [$net getName]]} continue
@@ -76,19 +89,31 @@ if {!$keep_all} {
 }
 
 set changed {}
+set regrouted 0
 dict for {name why} $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "no net $name in the repaired database"
     }
+    lappend changed $net
+    # with the guides kept, a net keeps its wire through global_route unless it is the repair's
+    # own, lies on a cell with a pin without access, or has no guide, so that global_route
+    # routes only those
+    if {$keep_guides && $why ni {repair access} && [llength [$net getGuides]]} continue
+    if {$keep_guides} {
+        $net clearGuides
+        incr regrouted
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    lappend changed $net
 }
 puts "eco_repair_route: [llength $changed] nets to route, [llength [lsearch -all [dict values $names] blocked]]\
     of them over a new cell and [llength [lsearch -all [dict values $names] access]] on the cells of $extra_pins pins\
     without access"
+if {$keep_guides} {
+    puts "eco_repair_route: stored guides kept, $regrouted nets global-routed anew"
+}
 
 # global_route leaves every net that holds a wire as it is and routes the others
 global_route -congestion_iterations $congestion_iterations \
@@ -98,6 +123,19 @@ foreach net $changed {
             && ![llength [$net getGuides]]} {
         error "global_route gave [$net getName] no guides"
     }
+}
+if {$keep_guides} {
+    set destroyed 0
+    foreach net $changed {
+        if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "[$net getName] has no guide for the detailed route"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco_repair_route: $destroyed wires destroyed, their stored guides kept"
 }
 
 # the router routes every net that has guides, and the database holds the guides of the
