@@ -36,8 +36,8 @@ eco-place: eco-clock
 eco-route: eco-place
 	$(call eco_stage,eco_route,$(ECO_BUILD)/7_4_place.odb flow/eco_route.tcl flow/corners.tcl constraints/ledger_mlpb_func.sdc,$(openroad) flow/eco_route.tcl)
 
-# a repair round on the routed database: late port registers, slew and hold, with the new
-# buffers routed while every other net keeps its wire
+# a repair round on the routed database: late port registers, slew and hold; the new nets
+# are global-routed and the whole block is detailed-routed again along eco-route's guides
 eco-repair: eco-route
 	$(call eco_stage,eco_repair,$(ECO_BUILD)/7_5_route.odb flow/eco_rename.tcl flow/eco_repair.tcl flow/eco_repair_route.tcl flow/eco_repair_route.sh flow/eco_repair_blocked.py flow/corners.tcl constraints/ledger_mlpb_func.sdc,{ $(openroad) flow/eco_rename.tcl && $(openroad) flow/eco_repair.tcl && OPENROAD=$(OPENROAD) THREADS=$(THREADS) flow/eco_repair_route.sh; })
 

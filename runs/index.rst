@@ -169,5 +169,14 @@ Each row is a flow run that decided something. Timing is at the SS corner with 5
      - 0
      - 0
      - 10,440
+   * - :doc:`revision11`, repair round routed along eco-route's guides, SIGNOFF PASS
+     - 81d77d2
+     - sign-off
+     - +26.4
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 10,450
 
-runs/signoff.csv holds the main figures of the last complete sign-off run, that of commit e0ed4f8, which passed. It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_e0ed4f8.txt its result lines (runs/excerpts/signoff_f5858c7.txt those of the run before the ECO). The release run of 9f218fc, from a clean clone, compared its figures with this file and passed; its result lines are in runs/excerpts/signoff_9f218fc.txt. The placed revision 1.1 rows are timed with placement parasitics on the ECO's placed database, and their hold figures are func at FF (shift at FF reads -6.2 and -6.3 ps). The routed row's figures are those of its sign-off run, and the release database timed under the same placement estimate reads -36.1 ps of setup and -14.9 ps of hold at FF (:doc:`revision11`). The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).
+runs/signoff.csv holds the main figures of the last complete sign-off run of release 1.0, that of commit e0ed4f8, which passed, and, in the rows named ledger_mlpb-rev11, those of revision 1.1 from its run on commit 81d77d2, which passed (result lines in runs/excerpts/signoff_81d77d2_rev11.txt; its hold figure, +0.3 ps at FF, ends on an SRAM input and is an estimate). It is written by `make signoff SIGNOFF_FLAGS=--record`, and the sign-off command compares later runs with it. runs/worst_paths.txt holds the worst path of each mode, corner and side of that run, written by scripts/worst_paths.py, and runs/excerpts/signoff_e0ed4f8.txt its result lines (runs/excerpts/signoff_f5858c7.txt those of the run before the ECO). The release run of 9f218fc, from a clean clone, compared its figures with this file and passed; its result lines are in runs/excerpts/signoff_9f218fc.txt. The placed revision 1.1 rows are timed with placement parasitics on the ECO's placed database, and their hold figures are func at FF (shift at FF reads -6.2 and -6.3 ps). The routed row's figures are those of its sign-off run, and the release database timed under the same placement estimate reads -36.1 ps of setup and -14.9 ps of hold at FF (:doc:`revision11`). The hold figures of the two stopped builds are left out, because flow/report.tcl read the SDC before the wires there and its input hold figures did not hold (:doc:`routed`).

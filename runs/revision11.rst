@@ -201,7 +201,7 @@ The stage eco-repair, between eco-route and eco-finish, makes the round on the r
 
 - flow/eco_rename.tcl gives the 104 nets that the clock and placement stages named like an instance a suffix, writes the database, and extracts the SPEF again, so that the round and every later stage time those nets whole (before, a reader dropped their nodes with STA-1652). flow/eco_finish.tcl now stops on any such net instead of renaming it.
 - flow/eco_repair.tcl times SS, TT and FF with that SPEF. The registers on timed port paths (628, mean clk arrival at SS 374.9 ps, from the SDC's own helper) that sit more than 44 ps after the mean get the delay buffers between their clock gate and their leaf swapped to the next faster threshold, from the gate down. Loads above 296 ps of slew share a new BUFx4 at their middle. Hold is taken to 3 ps at every corner, first by threshold swaps on the failing paths (as flow/eco_finish.tcl, with 25 ps of setup kept on the cell's pins), then by a BUFx2 (RVT) in front of each endpoint that still misses while its setup keeps 60 ps. The new cells are legalized with every other cell locked, fill is taken out under them only, and no cell that stood may move.
-- flow/eco_repair_route.sh runs flow/eco_repair_route.tcl, which routes the round's changes and extracts the SPEF for eco-finish. Where the router stops on a pin without an access point (DRT-1231), the script lists the pin and routes the nets of its cell as well, up to six attempts. By default it routes every net again, clock nets included, as eco-route does; that default has not been run on the round (below).
+- flow/eco_repair_route.sh runs flow/eco_repair_route.tcl, which routes the round's changes and extracts the SPEF for eco-finish. Where the router stops on a pin without an access point (DRT-1231), the script lists the pin and routes the nets of its cell as well, up to six attempts. By default the detailed router routes every net again, clock nets included, along the guides that eco-route's global route left in the database, and only the round's own nets are global-routed anew (below, Route along the stored guides).
 
 ``make eco-repair THREADS=8`` with the scripts of commit c507232 ran the rename and the repair (1 and 8 minutes):
 
@@ -247,12 +247,92 @@ The third method routes every signal net again while the 2,567 clock nets keep t
      - 2,456 at 70%, stopped
      - 0 after later passes
 
-The passes took 25.5, 34.2, 24.1 and 12.9 minutes, peak 29.1 GB. With the count flat from the third pass on, the run was stopped at 70% of the fifth pass, 1 h 52 min in, and no database of it was kept. With this stage's settings the router writes its marker file only at the end or every tenth pass, so the kind and place of the violations were not read. The complete route converged from a fresh start in which the clock nets were routed along with the rest, which points at the kept clock wires; that is an inference, not a reading. So three methods of routing the round have failed, and the round's database is not routed. flow/eco_repair_route.tcl now routes every net by default, the method that converged in eco-route, and keeps the other two behind ECO_REPAIR_ROUTE_CLOCKS_KEEP=1 and ECO_REPAIR_ROUTE_KEEP=1, outside the build.
+The passes took 25.5, 34.2, 24.1 and 12.9 minutes, peak 29.1 GB. With the count flat from the third pass on, the run was stopped at 70% of the fifth pass, 1 h 52 min in, and no database of it was kept. With this stage's settings the router writes its marker file only at the end or every tenth pass, so the kind and place of the violations were not read. The complete route converged from a fresh start in which the clock nets were routed along with the rest, which points at the kept clock wires; that is an inference, not a reading. So three methods of routing the round failed. The two that followed both converged; the second is the stage's default.
+
+Complete route of the round
+---------------------------
+
+The fourth method routes every net again from a new global route of the whole block, as eco-route does (now ECO_REPAIR_ROUTE_FRESH=1). ``make eco-repair THREADS=12`` on commit b10b768 gave the same rename and repair figures as above, and its router went through 22,545, 2,897, 1,934, 34, 3, 3 and 0 violations in about 70 minutes, with 0 nets unrouted and 0 antenna nets. ``make eco-finish THREADS=12`` then read hold at FF far below the round's own figure:
+
+.. code-block:: text
+
+   eco_finish: before, slow setup 15.1 ps, hold -2.8 ps
+   eco_finish: before, typical setup 141.7 ps, hold -12.2 ps
+   eco_finish: before, fast setup 188.8 ps, hold -25.5 ps
+   eco_finish: hold round 6, 237 failing paths, 17 cells swapped
+   eco_finish: after, fast setup 188.8 ps, hold -27.8 ps
+
+Timed at FF in scratch sessions with each database's own SPEF, every clock pin's arrival and the wire delay from its driver were compared between the release (6_final.odb), eco-route (7_5_rename.odb) and this route. The worst path ran from ``u_preact_buffer.u_sram.read_pending_reg`` to the scan input of ``u_ingress.stream_data[444]_reg``, whose capture clock arrived at 364.3 ps, against 336.1 ps after eco-route and 325.9 ps in the release. The difference lies on two clock nets. On the leaf net ``clknet_3_3__leaf_clk`` of the clk tree (11 loads: the clock gates of ingress FIFO streams 1 and 3, the ingress port gate and an SRAM clock delay buffer) the wire delay to the far clock gates was about 60 ps, against 46 ps after eco-route and 36 ps in the release: the new global route had put 136 of its 140 um on M4 and M5, where eco-route had 71 of 139 um on M6 and M7 and the release 105 um in all. On ``clknet_0_u_ingress.gen_stream[3].u_fifo.head_clk``, below that stream's head gate, the wire delay to its 16 loads rose by 10 to 12 ps against both. The round's buffers and swaps had been sized on eco-route's clock wires, so a route that moves them cannot keep its margins.
+
+eco-finish also made things worse here: six rounds of hold swaps took the worst hold at FF from -25.5 to -27.8 ps, because the swap loop also moved capturing registers to a slower threshold, and a slower scan flip-flop needs more hold time (SDFHx1 at FF: 7.2 ps at LVT, 9.8 ps at RVT). flow/eco_finish.tcl now keeps a hold swap only if the hold slack of the path's endpoint rises, and takes the others back.
+
+Route along the stored guides
+-----------------------------
+
+The detailed router follows the guides stored with each net, and the database of the round still holds eco-route's guides for 68,069 nets. flow/eco_repair_route.tcl therefore now, by default, clears the guides of the round's own nets (and of any net without one, 435 in all, of which global_route routed the 259 with more than one pin), global-routes those while every other net still holds its wire, then destroys every wire and keeps the guides, and runs the detailed router on the whole block. ``make eco-repair THREADS=12`` on commit 347a758 ran the rename and repair again with the same figures as above, and then:
+
+.. code-block:: text
+
+   eco_repair_route: stored guides kept, 435 nets global-routed anew
+   eco_repair_route: 67944 wires destroyed, their stored guides kept
+   eco_repair_route: 68379 nets routed, 0 nets moved by the router, 0 unrouted, 0 violations, 0 antenna nets
+
+The router went through 22,554, 2,864, 1,843, 58 and 0 violations in 1 h 08 min at 12 threads (passes of 17.9, 24.8, 16.1, 8.9 and 0.8 minutes), peak 29.0 GB, about as long as a complete route. Timed at FF as above, every clock pin's arrival lies within -4.8 to +4.3 ps of its arrival after eco-route, on which the round was sized (mean -0.4 ps). ``make eco-finish THREADS=12`` then needed three swaps:
+
+.. code-block:: text
+
+   eco_finish: before, slow setup 26.4 ps, hold 7.5 ps
+   eco_finish: before, typical setup 142.8 ps, hold 7.5 ps
+   eco_finish: before, fast setup 189.6 ps, hold 0.3 ps
+   eco_finish: hold round 1, 6 failing paths, 3 cells swapped
+   eco_finish: hold round 2, 3 failing paths, 0 cells swapped
+   eco_finish: hold, 0 swaps taken back that did not raise their endpoint's slack
+   eco_finish: after, fast setup 189.6 ps, hold 0.3 ps
+
+(The failing paths here are those under the stage's 1 ps hold margin.) The routed picture of this database is runs/revision11_routed.png, written by flow/final_image.tcl with FLOW_BUILD=build/eco/flow.
+
+Sign-off
+--------
+
+``make -j8 eco-views THREADS=1`` wrote the eight view sessions from this database. ``signoff run signoff/ledger_mlpb-rev11.toml --only slack,clocks,electrical`` on them passed every item and failed only on the three pending rows that no miss was left under, which were then removed (commit 81d77d2). ``make -j8 signoff-rev11 THREADS=1 SIGNOFF_FLAGS=--record`` on commit 81d77d2 ended **SIGNOFF PASS** with 30 groups passed and antenna, rebuilt, levels and record not applicable, and wrote the revision's row to runs/signoff.csv. Its result lines are in runs/excerpts/signoff_81d77d2_rev11.txt. Figures of that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.1
+     - Limit
+   * - setup at SS, func
+     - +26.4 ps, gen_lane[1] middle_product_1 to u_second_adder
+     - at least 0
+   * - hold at FF, func and shift
+     - +0.3 ps on an SRAM input (estimate); +1.3 ps between registers
+     - at least 0
+   * - hold at SS and TT
+     - +12.6 and +8.8 ps
+     - at least 0
+   * - port registers from the clk mean, func
+     - 48.3 ps at SS (value[102] of ingress stream 3, entry 0), 34.8 at TT, 34.6 at FF; 0 of 428 over
+     - at most 50 ps
+   * - slew
+     - 0.283 ns at SS; 0 pins over
+     - at most 0.32 ns
+   * - clock-pin slew
+     - 42.3 ps at TT
+     - at most 60 ps
+   * - cell area, wire length
+     - 10,449.6 um², 452,015 um
+     - -
+   * - power
+     - 59.06 mW (estimate)
+     - -
+
+The same make target ran the project's own checks on the revision's final netlist and database: scan-flush passed through all 16 chains (chain 14 holds 1,053 flops), xcheck-netlist passed (450 samples, 0 with an unknown control output), floorplan-final passed every item (east band density 56.9%), and slvt-share passed with 14.98% of cells at SLVT (limit 28%). The power-ratio own check is given below.
 
 What is open
 ------------
 
-- The repair round's route (above): three methods failed. Until a route ends clean, the finish stage, the views and the sign-off run of the repaired database have not run, and the misses of the run on f8dcac6 stand: hold -11.3 ps at FF on 43 endpoints, port registers 56.0 ps from the clk mean at SS (limit 50), nine pins at 0.363 ns of slew at SS (limit 0.32). The repair round's own timing, before the new wires, reads +3.0 ps of hold at FF, 43.8 ps for the late port registers, and no load over 296 ps.
-- The stage's default, the complete route of eco-route with the clock nets included (66 minutes at 12 threads there), was started on the round with ``make eco-repair THREADS=12`` on commit b10b768 (the rename and repair gave the same figures as above) and had not ended at the close of this record: its router stood at 22,545 violations after the first pass and 2,897 after the second, against 22,733 and 2,844 in eco-route, and at 2,213 at 60% of the third. After it the clock arrivals move again, so the round must be timed again on its result, and a second round, if one is needed, can then use threshold swaps only, which need no route. Reading the router's markers (detailed_route -droute_end_iter 1 on the kept-clock method) would show whether the kept clock wires are the cause.
+- The worst hold slack at FF, +0.3 ps, ends on an SRAM input and is an estimate; between registers it is +1.3 ps. The port registers keep 1.7 ps of the 50 ps limit at SS.
 - The ring-side copy's clock gate arrives 57 ps late, and chain 14 is 184 flops longer than the other clk chains.
 - The figures through an SRAM rest on the typical-only SRAM views and are estimates.

@@ -35,7 +35,7 @@ Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/fun
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
 
-**Revision 1.1 is not signed off.** Its ECO ran through routing, fill and GDS on commit 1e5fa8c and later, with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). `make -j8 signoff-rev11 THREADS=1` on commit f8dcac6 ended SIGNOFF FAIL with 17 groups passed, and the figures below are those of that run unless the row says otherwise. Since then the [frozen] exception FILLER_*, which matched no change, is gone (`signoff run --only frozen` on that database then passed every item), and the power-ratio own check runs the patched bench, which passes on that netlist (idle 12.7% and half load 59.5% of full load, estimates). Hold at FF, the clock of two port registers and the slew of nine pins stay open: the repair round of make eco-repair (flow/eco_repair.tcl) takes them within their limits in its own timing before the new wires, but three methods of routing its changes did not converge (the last, every signal net routed again with the clock wires kept, stood at 2,456 violations in its fifth pass), so no finish, views or sign-off run of the repaired database exists. The stage now routes every net again by default, the method that converged in eco-route, which moves the clock arrivals again; its run on the round had reached its third pass, tracking eco-route's violation counts, when this README was written (runs/revision11.rst, Repair round).
+**Revision 1.1 is signed off.** Its ECO ran through routing, fill and GDS with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). The sign-off run on commit f8dcac6 ended SIGNOFF FAIL (runs/excerpts/signoff_f8dcac6_rev11.txt), with hold at FF, the clock of two port registers and the slew of nine pins left by the complete route, a [frozen] exception that matched no change and the power-ratio own check, which ran the release bench, still open; the last two were mended in the flow's configuration and scripts. The repair round of `make eco-repair` (flow/eco_rename.tcl, flow/eco_repair.tcl, flow/eco_repair_route.sh) mends the first three with two clock delay swaps, two slew buffers, 379 hold threshold swaps and 132 hold buffers, and routes the block again along the guides of eco-route's global route, so that the clock wires keep the layers that the round was sized on (a new global route of the whole block put one clock leaf net on other layers and left hold at -25.5 ps at FF). `make -j8 signoff-rev11 THREADS=1 SIGNOFF_FLAGS=--record` on commit 81d77d2 then ended **SIGNOFF PASS** with 30 groups passed and signoff/pending empty, wrote the revision's row to runs/signoff.csv (runs/excerpts/signoff_81d77d2_rev11.txt), and the own checks scan-flush (16 chains), xcheck-netlist, floorplan-final and slvt-share passed on it; the power-ratio own check is given in its row. The figures below are those of that run unless the row says otherwise. Revision 1.1 has no release record of its own: no run from a clean clone, no run with the release bars and no read-back of its views.
 
 | Target | Specification | Revision 1.1 | Run |
 |---|---|---|---|
@@ -44,15 +44,15 @@ Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108),
 | Coverage | 90% of lines and branches | 98.1% lines, 98.6% branches | runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (default draw); a probe draw with seed 3 gave 25 of 30 | runs/function.rst |
 | Saturation of both counts | stop at 0xFFFFFFFF | tests/ring_core/run.sh passes and fails on both broken copies | runs/function.rst |
-| Logic of the patched database | equal to the patched synthesis | 14,407 of 14,407 points proven by the patch stage's own check; equiv, rtl and gatesim groups pass | runs/revision11.rst |
+| Logic of the patched database | equal to the patched synthesis | 14,407 of 14,407 points proven by the patch stage's own check; equiv, rtl and gatesim groups pass | runs/revision11.rst, 81d77d2 |
 | Release cells moved | none | 0, with 212 removed (left without a load) | runs/revision11.rst |
-| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | met: +31.6 ps at SS | runs/revision11.rst |
-| Hold | no violation at any corner | not met: -11.3 ps at FF, 43 endpoints, scan paths in the ingress FIFOs | runs/revision11.rst |
-| Port registers | within 50 ps of the clk mean | not met: 56.0 ps at SS, 2 of 428 | runs/revision11.rst |
-| Pin slew | at most 0.32 ns | not met: 0.363 ns at SS, 9 pins | runs/revision11.rst |
-| Routing, DRC, LVS, grid, placement, macros | as release 1.0 | pass (routing, drc, lvs, grid, placement and macros groups) | runs/revision11.rst |
-| East band density | at most 65% | 56.9% (44.2% in release 1.0) | runs/revision11.rst |
-| SLVT share | at most 28% | 15.01% | runs/revision11.rst |
+| Core clock, func, with 5% OCV | 1.0 GHz at SS, TT and FF | met: +26.4 ps at SS | runs/revision11.rst, 81d77d2 |
+| Hold | no violation at any corner | met: +0.3 ps at FF on an SRAM input (estimate), +1.3 ps between registers; +12.6 ps at SS, +8.8 ps at TT | runs/revision11.rst, 81d77d2 |
+| Port registers | within 50 ps of the clk mean | met: 48.3 ps at SS, 0 of 428 over | runs/revision11.rst, 81d77d2 |
+| Pin slew | at most 0.32 ns | met: 0.283 ns at SS | runs/revision11.rst, 81d77d2 |
+| Routing, DRC, LVS, grid, placement, macros | as release 1.0 | pass (routing, drc, lvs, grid, placement and macros groups) | runs/revision11.rst, 81d77d2 |
+| East band density | at most 65% | 56.9% (44.2% in release 1.0) | own check of 81d77d2 |
+| SLVT share | at most 28% | 14.98% | own check of 81d77d2 |
 | IR, power | as release 1.0 | ir and power groups pass; idle 12.7% and half load 59.5% of full load (own check, patched bench, estimate) | signoff run on f8dcac6; scripts/power_ratio.sh on 7bae773 |
 
 ## Status
@@ -61,7 +61,7 @@ RTL freeze is declared at commit 7ffc462. From there the outline in doc/specific
 
 Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
 
-Open: revision 1.1 (above), which is routed but not signed off, whose repair round is written but not routed clean, and the read-back of the views that `make views` now writes with the new models (below). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
+Open: a release record of revision 1.1 (a run from a clean clone, the release bars and a read-back of its views), and the read-back of the views that `make views` now writes with the new models (below). Revision 1.1 is signed off (above). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
 
 Known weaknesses are listed in runs/function.rst: three mutants survive because no output shows them (rtl/ledger_deriv_feeder.sv:129, rtl/ledger_lane.sv:94, rtl/ledger_sram_weight.sv:25), and no run resets the core while the derivative path is busy. The SRAM views are typical only, so every timing path through a macro, and the power and IR figures, are estimates. flow/views.tcl writes each timing model in a session of its own corner and without the SDC's set_driving_cell, so that a fast model does not carry slow clock-to-output delays and no arc counts the clock port's driving cell. flow/clock_ports.tcl takes about 30 minutes, since each trial re-estimates the whole block, and the power-ratio own check about 20. The Liberty models that release 1.0 was handed off with (runs/release.rst) are optimistic against the sign-off run, by 9.4 to 42.7 ps of slack at SS in func, because OpenSTA's write_timing_model leaves the SDC's 5% derates out. flow/views.tcl now shifts each arc of a written model to the block's flat timing with the derates (flow/model_margins.tcl) and writes an early model beside each late one, and in a read-back of the release database the new models came within 0.002 ps of the sign-off run in every port group, both modes, at SS, TT and FF (runs/handoff.rst). That read-back ran from views written in a scratch folder and without its two sections that need the sign-off run's report.json, and `make views THREADS=2` on commit 94907a2 then wrote all eight sessions with the new script from the rebuilt release database, each within the stage's 0.05 ps bound, but the read-back has not been run on those views. The read-back now compares shift ring_inputs setup with the flat figure of the worst ring input, since the sign-off listing gives that endpoint the path from ring_rst_n. flow/eco.tcl times all three corners in one session, where the input budgets count from one reference register, so its hold figures can differ from the sign-off run by a few ps (-2.9 ps at FF against +0.2 ps on the block of f5858c7). The worst hold slack, +1.1 ps at FF, ends on an SRAM input and is an estimate. After the load split, three data nets still read 200 to 216 ps of slew on the global routes, under the limit once routed.
 
