@@ -328,7 +328,7 @@ Sign-off
      - 59.06 mW (estimate)
      - -
 
-The same make target ran the project's own checks on the revision's final netlist and database: scan-flush passed through all 16 chains (chain 14 holds 1,053 flops), xcheck-netlist passed (450 samples, 0 with an unknown control output), floorplan-final passed every item (east band density 56.9%), and slvt-share passed with 14.98% of cells at SLVT (limit 28%). The power-ratio own check is given below.
+The same make target ran the project's own checks on the revision's final netlist and database: scan-flush passed through all 16 chains (chain 14 holds 1,053 flops), xcheck-netlist passed (450 samples, 0 with an unknown control output), floorplan-final passed every item (east band density 56.9%), and slvt-share passed with 14.98% of cells at SLVT (limit 28%). The power-ratio own check passed with idle at 12.7% and half load at 59.5% of full load (limits 15% and 60%; estimates, from the typical-only SRAM views), and the target ended with OWN CHECKS PASS.
 
 What is open
 ------------

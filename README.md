@@ -35,7 +35,7 @@ Release 1.0 carries four faults at its ports, which revision 1.1 mends (runs/fun
 
 Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108), and INFO.REVISION = 1, readable over the register ring (doc/interface.rst, Job counters). JOB_CYCLES - STALL_CYCLES is the job's number of lane visits, V = 8·W·P + 16·G·F (doc/specification.rst, Revision 1.1). It is made as a functional ECO on the final database of release 1.0: rtl/, tb/, constraints/ and the release's flow scripts are unchanged, the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, which `make eco-source` applies to a copy in build/eco/src, and the ECO's stages are flow/eco_*.tcl, run by flow/eco.mk on the database that make rebuilds. signoff/ledger_mlpb-rev11.toml is its sign-off configuration, with the same locked limits and a [frozen] table against release 1.0.
 
-**Revision 1.1 is signed off.** Its ECO ran through routing, fill and GDS with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). The sign-off run on commit f8dcac6 ended SIGNOFF FAIL (runs/excerpts/signoff_f8dcac6_rev11.txt), with hold at FF, the clock of two port registers and the slew of nine pins left by the complete route, a [frozen] exception that matched no change and the power-ratio own check, which ran the release bench, still open; the last two were mended in the flow's configuration and scripts. The repair round of `make eco-repair` (flow/eco_rename.tcl, flow/eco_repair.tcl, flow/eco_repair_route.sh) mends the first three with two clock delay swaps, two slew buffers, 379 hold threshold swaps and 132 hold buffers, and routes the block again along the guides of eco-route's global route, so that the clock wires keep the layers that the round was sized on (a new global route of the whole block put one clock leaf net on other layers and left hold at -25.5 ps at FF). `make -j8 signoff-rev11 THREADS=1 SIGNOFF_FLAGS=--record` on commit 81d77d2 then ended **SIGNOFF PASS** with 30 groups passed and signoff/pending empty, wrote the revision's row to runs/signoff.csv (runs/excerpts/signoff_81d77d2_rev11.txt), and the own checks scan-flush (16 chains), xcheck-netlist, floorplan-final and slvt-share passed on it; the power-ratio own check is given in its row. The figures below are those of that run unless the row says otherwise. Revision 1.1 has no release record of its own: no run from a clean clone, no run with the release bars and no read-back of its views.
+**Revision 1.1 is signed off.** Its ECO ran through routing, fill and GDS with 0 release cells moved and the whole block routed again with 0 violations (runs/revision11.rst). The sign-off run on commit f8dcac6 ended SIGNOFF FAIL (runs/excerpts/signoff_f8dcac6_rev11.txt), with hold at FF, the clock of two port registers and the slew of nine pins left by the complete route, a [frozen] exception that matched no change and the power-ratio own check, which ran the release bench, still open; the last two were mended in the flow's configuration and scripts. The repair round of `make eco-repair` (flow/eco_rename.tcl, flow/eco_repair.tcl, flow/eco_repair_route.sh) mends the first three with two clock delay swaps, two slew buffers, 379 hold threshold swaps and 132 hold buffers, and routes the block again along the guides of eco-route's global route, so that the clock wires keep the layers that the round was sized on (a new global route of the whole block put one clock leaf net on other layers and left hold at -25.5 ps at FF). `make -j8 signoff-rev11 THREADS=1 SIGNOFF_FLAGS=--record` on commit 81d77d2 then ended **SIGNOFF PASS** with 30 groups passed and signoff/pending empty, wrote the revision's row to runs/signoff.csv (runs/excerpts/signoff_81d77d2_rev11.txt), and every own check passed on it (OWN CHECKS PASS: scan-flush through 16 chains, xcheck-netlist, floorplan-final, slvt-share and power-ratio). The figures below are those of that run unless the row says otherwise. Revision 1.1 has no release record of its own: no run from a clean clone, no run with the release bars and no read-back of its views.
 
 | Target | Specification | Revision 1.1 | Run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108),
 | Routing, DRC, LVS, grid, placement, macros | as release 1.0 | pass (routing, drc, lvs, grid, placement and macros groups) | runs/revision11.rst, 81d77d2 |
 | East band density | at most 65% | 56.9% (44.2% in release 1.0) | own check of 81d77d2 |
 | SLVT share | at most 28% | 14.98% | own check of 81d77d2 |
-| IR, power | as release 1.0 | ir and power groups pass; idle 12.7% and half load 59.5% of full load (own check, patched bench, estimate) | signoff run on f8dcac6; scripts/power_ratio.sh on 7bae773 |
+| IR, power | as release 1.0 | ir and power groups pass; idle 12.7% and half load 59.5% of full load (own check, patched bench, estimate) | runs/revision11.rst, 81d77d2 |
 
 ## Status
 
