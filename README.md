@@ -59,7 +59,7 @@ Revision 1.1 adds two job counters, JOB_CYCLES (0x107) and STALL_CYCLES (0x108),
 
 RTL freeze is declared at commit 7ffc462. From there the outline in doc/specification.rst is fixed, and later RTL changes need a reason from a report, a review or a failing test. Coverage is part of `make ci`.
 
-Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO.
+Closed: the specification, interface and review table (doc/), the reference model and its tests, the full RTL at three lanes, the testbench with eleven runs, the constraints by mode, and the flow from synthesis through clock trees, load split, global and detailed routing, the threshold ECO, fill, GDS and the timing views, with `make signoff` running the sign-off command and the project's own checks. The routed block of e0ed4f8 is signed off with signoff/pending empty, and release 1.0 is made with its views, power figures, integration notes (doc/integration.rst) and release record (runs/release.rst). The last misses, setup at SS and the slew of one 90-load net, were closed by splitting slow data nets ahead of global routing (flow/split_loads.tcl) and by two threshold moves in the ECO. Revision 1.1, which mends four port faults of release 1.0 and adds the job counters, is signed off on its ECO database with signoff/pending empty and every own check passed (commit 81d77d2, above).
 
 Open: a release record of revision 1.1 (a run from a clean clone, the release bars and a read-back of its views), and the read-back of the views that `make views` now writes with the new models (below). Revision 1.1 is signed off (above). Release 1.0 meets every target of the specification. The known weaknesses below stay listed.
 
